@@ -90,8 +90,8 @@ and released through a two-flip-flop synchronizer in its own clock.
 
 ``rst_n`` resets the ``clk``, ``clk_div2`` and ``clk_div4`` domains: the
 position, the symbol index, the settings registers (to the values below), the
-pilot and detector state, the pending correction, the lanes' valid bits, the
-compactor and the drop count. It sets the restart flag. Macro contents survive
+pilot and detector state, the pending correction, the sample window (to
+zero), the lanes' valid bits, the compactor and the drop count. It sets the restart flag. Macro contents survive
 every reset, and the divider keeps counting.
 
 When ``rst_n`` rises between two ``clk`` edges, the block leaves reset at the
@@ -297,7 +297,9 @@ The phase controller works in the cycle after the samples were on the port,
 when they sit in the window. It holds:
 
 * ``pos``: the position of the next symbol, 24 bits, two's complement, 20
-  fraction bits. Between cycles it lies in [0, ``r``).
+  fraction bits. Between cycles it lies in [0, ``r``), or up to ``1.5 r``
+  after a forward correction in a cycle without new samples. The candidates
+  below reach about 19 samples and are computed wider than ``pos``.
 * ``r``: the ratio in force, samples per symbol, 4.20 unsigned, 8/7 to 2.
 * ``corr``: a pending correction, in the same units as ``pos``, and its
   valid bit.
@@ -320,9 +322,9 @@ Each cycle, with ``v`` the valid bit of the row that entered the window:
 5. The symbol index advances by ``n``.
 
 Lanes ``0..n-1`` are valid in every cycle, so the valid lanes are always the
-lowest ones. At ratio 8/7 a cycle gives 7 symbols, or 8 when its first
-candidate falls below 8/7 of a sample (7 symbols per cycle on average). At
-ratio 2 it gives 4.
+lowest ones. At ratio 8/7 a cycle gives 7 symbols. It gives 8 only when a
+correction back has put its first candidate below 0, and fewer after a
+correction forward. At ratio 2 a cycle gives 4.
 
 Lanes
 ~~~~~
@@ -386,8 +388,9 @@ Pilot and timing detector
 -------------------------
 
 A pilot request carries the symbol index ``P`` of the first pilot symbol. It
-is taken at a ``clk_div4`` edge and judged in the ``clk`` domain against the
-symbol index ``S`` of the next symbol to be issued:
+is sampled at a ``clk_div4`` edge and judged in the next ``clk`` cycle against
+the symbol index ``S`` of the next symbol to be issued, as it stands after
+that edge:
 
 .. list-table::
    :header-rows: 1
@@ -417,17 +420,22 @@ Capture
 
 When symbol ``P`` is issued, in lane ``k`` at position ``c_k``, the phase
 controller latches ``p0 = c_k + 8 - (TAPS-1)/2``: the pilot's timing in
-samples, counted from the first captured sample. The pilot buffer then takes
-``ROWS`` rows of eight samples: the row ``w[8..15]`` of each cycle with new
-samples, starting in the cycle of symbol ``P``. If symbol ``P`` is issued in a
-cycle without new samples, the first row is taken in the next cycle with new
-samples, and it is the same row that was the newest when ``P`` was issued.
+samples, counted from the first captured sample. ``p0`` reaches 8.5 samples,
+so its 24-bit word is read modulo 16 samples, in [-2, 14). The pilot buffer
+then takes ``ROWS`` rows of eight samples: the row ``w[8..15]`` of each cycle
+with new samples, starting in the cycle of symbol ``P``.
+
+Symbol ``P`` is always issued in a cycle with new samples. Only a pending
+correction back can issue a symbol in a cycle without them, and while a
+correction is pending no pilot is armed. The pilot buffer still handles the
+case: its first row is then taken in the next cycle with new samples, and it
+is the same row that was the newest when ``P`` was issued.
 
 Estimate
 ~~~~~~~~
 
-The detector starts at the first ``clk_div4`` edge after the capture is
-complete. On the captured samples, interpolated by two when ``INTERP`` is set,
+The detector starts at the first ``clk_div4`` edge strictly after the ``clk``
+edge that writes the last row. On the captured samples, interpolated by two when ``INTERP`` is set,
 it squares each sample (``I*I + Q*Q``), correlates with a DDS at
 ``INV_RATIO`` (halved when interpolated), and takes the angle of the result
 with a vectoring CORDIC. With the expected phase ``p0 * INV_RATIO`` removed and
@@ -438,8 +446,9 @@ shift). The model's detector gives the bit-exact steps.
 The estimate takes exactly ``8 * ROWS * (1 + INTERP) + 48`` ``clk_div4``
 cycles from its start. At the ``clk_div4`` edge that ends them,
 ``frm_est_valid_o`` rises for one cycle with ``frm_est_o = e``. The correction
-becomes pending in the phase controller at the next ``clk`` edge and is
-applied as described above.
+is loaded into the phase controller's pending register at the next ``clk``
+edge, and the phase controller applies it, as described above, from the cycle
+after that.
 
 A commit of new settings (``BANK_SEL`` write) discards a capture or estimate
 in progress and a pending correction, and clears the busy bit.
