@@ -1,11 +1,3 @@
-"""Reference arithmetic of the Deveron-TR matched filter and timing detector.
-
-The detector follows the squared timing recovery with frequency aliasing on a
-+-pi alternating pilot from "Symbol Synchronization of Single-Carrier Signal
-with Ultra-Low Oversampling Rate Based on Polyphase Filter" (Wang, Song, Hu),
-sections 2.1 and 3. estimate() is bit-exact to rtl/timing_det.sv.
-"""
-
 import math
 
 import numpy as np
@@ -25,11 +17,11 @@ OUTPUT_LEVEL = 16         # target lane output units per grid step
 INTERP_TAPS = (155, -34, 7)   # half-sample taps on the pair sums, /256
 INTERP_SHIFT = 8
 START_MARGIN = 4              # samples skipped after the first pilot symbol
-DIFF_SHIFT = 3                # squared difference kept to 16 bits
+DIFF_SHIFT = 5                # squared difference kept to 13 bits
 DDS_BITS = 8                  # table address bits over a full turn
-DDS_AMPLITUDE = 127
-NORM_BITS = 15                # magnitude after normalization
-CORDIC_STEPS = 14
+DDS_AMPLITUDE = 63
+NORM_BITS = 12                # magnitude after normalization
+CORDIC_STEPS = 12
 ANGLE_BITS = 18               # angle unit 2**-18 symbol
 INTERP_THRESHOLD = 1.8
 
@@ -156,6 +148,10 @@ def correction(e, ratio):
 
 
 # DETECTOR
+# Squared timing recovery with frequency aliasing on the alternating pilot,
+# after "Symbol Synchronization of Single-Carrier Signal with Ultra-Low
+# Oversampling Rate Based on Polyphase Filter" (Wang, Song, Hu), sections 2.1
+# and 3. Every step below is bit-exact to the RTL detector.
 
 def _signed(value, bits):
     value &= (1 << bits) - 1

@@ -1,0 +1,132 @@
+// Pilot sample buffer, a shift register of rows read at its far end.
+module pilot_buf (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [4:0]   rows,
+  input  logic         commit,
+  input  logic         hit,
+  input  logic         hit_v,
+  input  logic         v,
+  input  logic [127:0] row,
+  input  logic         done_ack,
+  output logic         capture_busy,
+  output logic         capture_done,
+  input  logic [6:0]   rd_addr,
+  output logic [15:0]  rd_data
+);
+
+  // Rows move towards row 15, the only one read. After the capture,
+  // 16 - ROWS more shifts bring the first row there, and each step of
+  // rd_addr to a new row shifts once more within two clk cycles. rd_data
+  // is therefore sample rd_addr at every clk_div4 edge, but not in the clk
+  // cycle after rd_addr changes. The read mux is 8:1 instead of 128:1, and
+  // a shift enable costs no more than a row write enable.
+  logic [127:0] buffer [16];     // no reset, written before every read
+  logic [127:0] row_hold;
+  logic         shift;           // registered, it drives 2048 enables
+  logic         waiting;         // hit in a cycle without new samples
+  logic         capturing;
+  logic [4:0]   taken;
+  logic [3:0]   align_left;
+  logic         acked;
+  logic         reading;
+  logic [3:0]   read_row;
+  logic         advance;
+  logic         take;
+  logic [4:0]   taken_next;
+  logic         last_row;
+
+  // CAPTURE
+  assign take = hit ? hit_v : ((waiting | capturing) & v);
+  assign taken_next = hit ? 5'd1 : taken + 5'd1;
+  assign last_row = taken_next >= rows;
+  assign advance = reading && rd_addr[6:3] != read_row;
+
+  always_ff @(posedge clk) begin
+    row_hold <= row;
+    if (shift) begin
+      buffer[0] <= row_hold;
+      for (int r = 1; r < 16; r++) begin
+        buffer[r] <= buffer[r - 1];
+      end
+    end
+  end
+
+  // CONTROL
+  // A commit wins over a hit in the same cycle, because that hit belongs to
+  // symbols issued under the old settings.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= 1'b0;
+      waiting <= 1'b0;
+      capturing <= 1'b0;
+      taken <= 5'd0;
+      capture_done <= 1'b0;
+      align_left <= 4'd0;
+      acked <= 1'b0;
+      reading <= 1'b0;
+      read_row <= 4'd0;
+    end else if (commit) begin
+      shift <= 1'b0;
+      waiting <= 1'b0;
+      capturing <= 1'b0;
+      taken <= 5'd0;
+      capture_done <= 1'b0;
+      align_left <= 4'd0;
+      acked <= 1'b0;
+      reading <= 1'b0;
+    end else begin
+      shift <= take | advance | (align_left != 4'd0);
+
+      if (hit) begin
+        waiting <= !hit_v;
+      end else if (take) begin
+        waiting <= 1'b0;
+      end
+
+      if (take) begin
+        capturing <= !last_row;
+        taken <= taken_next;
+      end else if (hit) begin
+        capturing <= 1'b0;
+        taken <= 5'd0;
+      end
+
+      if (take && last_row) begin
+        capture_done <= 1'b1;
+      end else if (done_ack || hit) begin
+        capture_done <= 1'b0;
+      end
+
+      if (take && last_row) begin
+        align_left <= 4'(5'd16 - rows);
+      end else if (align_left != 4'd0) begin
+        align_left <= align_left - 4'd1;
+      end
+
+      if (hit) begin
+        acked <= 1'b0;
+      end else if (done_ack) begin
+        acked <= 1'b1;
+      end
+
+      if (hit) begin
+        reading <= 1'b0;
+      end else if (acked && !reading && !shift && align_left == 4'd0) begin
+        reading <= 1'b1;
+      end
+
+      if (!reading) begin
+        read_row <= 4'd0;
+      end else if (advance) begin
+        read_row <= read_row + 4'd1;
+      end
+    end
+  end
+
+  assign capture_busy = waiting | capturing;
+
+  // SAMPLE READ
+  assign rd_data = buffer[15][16 * rd_addr[2:0] +: 16];
+
+endmodule
