@@ -102,9 +102,9 @@ after it. The symbol port shows count 0 and zero data from the first
 reset values from the first ``clk_div4`` edge in reset, and a pilot request is
 taken from the second ``clk_div4`` edge after the block leaves reset.
 
-``ring_rst_n`` resets the ring node alone. While it is low the ring port
-forwards nothing (``ring_frame_o`` and ``ring_data_o`` are 0) and ignores its
-inputs. The first frame may start in the first ``ring_clk`` cycle after the
+``ring_rst_n`` resets the ring node alone. From the first ``ring_clk`` edge
+after it falls until the release, the ring port forwards nothing
+(``ring_frame_o`` and ``ring_data_o`` are 0) and ignores its inputs. The first frame may start in the first ``ring_clk`` cycle after the
 release is synchronized (the second ``ring_clk`` edge after ``ring_rst_n``
 rises).
 
@@ -359,7 +359,10 @@ Latency runs from the ``clk`` cycle in which the last sample that a symbol
 uses (tap 0) is on the sample port to the first ``clk`` cycle in which the
 symbol is on the symbol port. It is at most 16 cycles, and 17 for a symbol
 whose last sample is a cycle older (offset 0 after a correction back, or offset
-8 in a cycle without new samples). The specification's limit is 18.
+8 in a cycle without new samples). The specification's limit is 18. A divider
+stretch holds the output clocks for up to three ``clk`` cycles, and symbols
+that wait through it are delivered up to three cycles later; the limit applies
+outside a realignment.
 
 .. list-table::
    :header-rows: 1

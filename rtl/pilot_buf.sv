@@ -55,7 +55,7 @@ module pilot_buf (
   // CONTROL
   // A commit wins over a hit in the same cycle, because that hit belongs to
   // symbols issued under the old settings.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       shift <= 1'b0;
       waiting <= 1'b0;

@@ -59,7 +59,7 @@ module timing_det (
   logic [2:0]  refusal;
   logic        busy;
 
-  always_ff @(posedge clk_div4 or negedge rst_n) begin
+  always_ff @(posedge clk_div4) begin
     if (!rst_n) begin
       framer_ready <= 1'b0;
       request <= 1'b0;
@@ -108,7 +108,7 @@ module timing_det (
   assign arm_idx = request_idx;
   assign busy = in_progress;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_seen <= 1'b0;
       armed <= 1'b0;
@@ -147,7 +147,7 @@ module timing_det (
   assign steps = interp_on ? {rows_used, 4'd0} : {1'b0, rows_used, 3'd0};
   assign rel = {1'b0, count} - {1'b0, steps};
 
-  always_ff @(posedge clk_div4 or negedge rst_n) begin
+  always_ff @(posedge clk_div4) begin
     if (!rst_n) begin
       running <= 1'b0;
       due <= 1'b0;
@@ -402,7 +402,7 @@ module timing_det (
   assign normalizing = running && rel >= NORMALIZE_FIRST && rel <= NORMALIZE_LAST;
   assign magnitude = (win_re[32:12] ^ {21{win_re[32]}}) | (win_im[32:12] ^ {21{win_im[32]}});
 
-  always_ff @(posedge clk_div4 or negedge rst_n) begin
+  always_ff @(posedge clk_div4) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
       p_valid <= 1'b0;
