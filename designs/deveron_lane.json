@@ -44,8 +44,7 @@
   "flow": {
     "config": "flow/deveron_lane/config.mk",
     "sdc": [
-      "constraints/deveron_lane.func.sdc",
-      "constraints/deveron_lane.shift.sdc"
+      "constraints/deveron_lane.func.sdc"
     ]
   },
   "goal": {

@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/deveron_tr/config.mk",
     "sdc": [
-      "constraints/deveron_tr.func.sdc",
-      "constraints/deveron_tr.shift.sdc"
+      "constraints/deveron_tr.func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,100 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Runs repeat exactly only at a fixed thread count.
+override NUM_CORES := 8
+
+# The platform sets its own list, so ours goes on the ORFS command line.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := lane-place
+
+hash = $(shell cat $(sort $(1)) | sha256sum | cut -c1-16)
+key = $(shell echo '$(1)' | sha256sum | cut -c1-16)
+
+# A config.mk is arranged by stage. Synthesis reads what stands above its
+# FLOORPLAN heading.
+synth_settings = $(shell sed '/^\# FLOORPLAN/,$$d' $(1) | sha256sum | cut -c1-16)
+
+# LANE
+LANE_CONFIG := flow/deveron_lane/config.mk
+LANE_WORK := $(CURDIR)/build/deveron_lane
+LANE_RESULTS := $(LANE_WORK)/results/asap7/deveron_lane/base
+LANE_STAMPS := $(LANE_WORK)/stamps
+
+LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+LANE_RUN = $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+LANE_SETTINGS := $(FLOW_HOME) $(NUM_CORES) $(DONT_USE_CELLS)
+
+# A stage's stamp is named by a hash of what it reads and of the stage before
+# it, so that it is redone when their content changes, never for a date.
+LANE_SYNTH_INPUTS := rtl/deveron_pkg.sv rtl/deveron_lane.sv $(wildcard rtl/lane_*.sv) \
+  flow/lib/synth.tcl constraints/deveron_lane.flow.sdc constraints/deveron_lane.func.sdc
+LANE_SYNTH_KEY := $(call key,$(call hash,$(LANE_SYNTH_INPUTS)) \
+  $(call synth_settings,$(LANE_CONFIG)) $(LANE_SETTINGS))
+
+LANE_FLOORPLAN_INPUTS := $(LANE_CONFIG) flow/deveron_lane/floorplan.tcl flow/deveron_lane/io.tcl \
+  flow/deveron_lane/scan_swap.tcl flow/lib/scan.tcl
+LANE_FLOORPLAN_KEY := $(call key,$(LANE_SYNTH_KEY) $(call hash,$(LANE_FLOORPLAN_INPUTS)))
+
+LANE_PLACE_INPUTS := flow/deveron_lane/scan_stitch.tcl flow/deveron_lane/placed.tcl \
+  flow/lib/scan.tcl flow/lib/checks.tcl \
+  constraints/deveron_lane.shift.sdc
+LANE_PLACE_KEY := $(call key,$(LANE_FLOORPLAN_KEY) $(call hash,$(LANE_PLACE_INPUTS)))
+
+# A stamp whose result is gone no longer stands.
+forget = $(if $(wildcard $(LANE_RESULTS)/$(2)),,$(shell rm -f $(LANE_STAMPS)/$(1).*))
+$(call forget,synth,1_synth.odb)
+$(call forget,floorplan,2_floorplan.odb)
+$(call forget,place,3_3_place_gp.odb)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-check-fails lane-timing ci
+
+lane-synth: $(LANE_STAMPS)/synth.$(LANE_SYNTH_KEY)
+lane-floorplan: $(LANE_STAMPS)/floorplan.$(LANE_FLOORPLAN_KEY)
+lane-place: $(LANE_STAMPS)/place.$(LANE_PLACE_KEY)
+
+$(LANE_STAMPS)/synth.$(LANE_SYNTH_KEY):
+	rm -f $(LANE_STAMPS)/synth.*
+	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(LANE_STAMPS)
+	touch $@
+
+$(LANE_STAMPS)/floorplan.$(LANE_FLOORPLAN_KEY): | $(LANE_STAMPS)/synth.$(LANE_SYNTH_KEY)
+	rm -f $(LANE_STAMPS)/floorplan.*
+	$(LANE_ORFS) do-floorplan
+	touch $@
+
+$(LANE_STAMPS)/place.$(LANE_PLACE_KEY): | $(LANE_STAMPS)/floorplan.$(LANE_FLOORPLAN_KEY)
+	rm -f $(LANE_STAMPS)/place.*
+	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	for mode in flow func shift; do \
+	  CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/constraints/deveron_lane.$$mode.sdc \
+	  CHECK_FREE=$$([ $$mode = shift ] && echo test_mode) \
+	  $(call LANE_RUN,flow/lib/checks.tcl,3_9_checks_$$mode); \
+	done
+	touch $@
+
+lane-check: lane-place
+	CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb $(call LANE_RUN,scripts/check_lane.tcl,check_lane)
+
+# The check must fail on a lane with a pin on the wrong edge and a broken chain.
+lane-check-fails: lane-place
+	CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb DAMAGED_ODB=$(LANE_WORK)/damaged.odb \
+	  $(call LANE_RUN,scripts/damage_lane.tcl,damage_lane)
+	if CHECK_ODB=$(LANE_WORK)/damaged.odb $(call LANE_RUN,scripts/check_lane.tcl,check_damaged); then \
+	  echo "check_lane passed a damaged lane"; exit 1; fi
+	@echo "check_lane failed the damaged lane, as it must"
+
+lane-timing: lane-place
+	CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb $(call LANE_RUN,scripts/report_lane_timing.tcl,timing_lane)
+
+# CI
+ci: lane-place lane-check lane-check-fails

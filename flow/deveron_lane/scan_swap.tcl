@@ -1,0 +1,2 @@
+source $::env(PROJECT_ROOT)/flow/lib/scan.tcl
+scan_swap scan_en

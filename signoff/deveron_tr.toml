@@ -1,0 +1,31 @@
+include = "signoff/deveron_tr.limits.toml"
+design = "designs/deveron_tr.json"
+patience = 4
+
+[files]
+synth = "build/deveron_tr/results/asap7/deveron_tr/base/1_2_yosys.v"
+odb = "build/deveron_tr/results/asap7/deveron_tr/base/6_final.odb"
+gds = "build/deveron_tr/results/asap7/deveron_tr/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "deveron_lane"
+lef = "build/deveron_lane/results/asap7/deveron_lane/base/deveron_lane.lef"
+gds = "build/deveron_lane/results/asap7/deveron_lane/base/6_final.gds"
+lib = { slow = "build/deveron_lane/results/asap7/deveron_lane/base/deveron_lane_slow.lib", fast = "build/deveron_lane/results/asap7/deveron_lane/base/deveron_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/deveron_tr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/deveron_tr.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties the top's own scan outputs low"
