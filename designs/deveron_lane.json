@@ -34,7 +34,13 @@
     "data": [],
     "seconds": 10,
     "plusargs": [
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=saturate +seed=3",
+      "+test=rounding +seed=4",
+      "+test=gaps +seed=5",
+      "+test=offsets +seed=6",
+      "+test=reset +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

@@ -23,7 +23,7 @@ module deveron_lane
 
   // Stage Lk is the k-th clk cycle after the window was at the pins.
   logic [7:0]                 valid_q;         // bit k: valid at the end of Lk
-  logic [7:0]                 stage_enable;    // bit k: load the data registers at the end of Lk
+  logic [7:1]                 stage_enable;    // bit k: load the data registers at the end of Lk
   logic [WINDOW*SAMPLE_W-1:0] window_q;
   logic [3:0]                 offset_q;
   logic [8:0]                 offset_select;
@@ -53,14 +53,15 @@ module deveron_lane
   end
 
   // The enables become clock gates in synthesis. Test mode opens them all.
-  assign stage_enable = {valid_q[6:0], valid_i} | {8{test_mode}};
+  assign stage_enable = valid_q[6:0] | {7{test_mode}};
 
   // L0: INPUT REGISTERS
+  // These load in every cycle. A clock gate here would take its enable
+  // straight from the valid_i pin, too late for the gate's setup once the
+  // tree is built.
   always_ff @(posedge clk) begin
-    if (stage_enable[0]) begin
-      window_q <= bcast_i;
-      offset_q <= offset_i;
-    end
+    window_q <= bcast_i;
+    offset_q <= offset_i;
   end
 
   // L1 TO L3: TAPS
