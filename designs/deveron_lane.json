@@ -28,6 +28,7 @@
   "bench": {
     "top": "deveron_lane_tb",
     "files": [
+      "tb/deveron_tb_pkg.sv",
       "tb/deveron_lane_tb.sv"
     ],
     "inc": [],

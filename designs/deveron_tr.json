@@ -70,7 +70,8 @@
       "+test=ring_errors",
       "+test=rst_alone",
       "+test=ring_rst_alone",
-      "+test=div_realign"
+      "+test=div_realign",
+      "+test=corrections"
     ]
   },
   "spec": "doc/interface.rst",

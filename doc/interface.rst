@@ -78,7 +78,8 @@ dividers, and ``div_sync_i`` aligns ours to them. ``div_sync_i`` is sampled on
   Every symbol lost in this way, in the zeroed word or in the held cycles, is
   counted in ``frm_drop_count_o`` and sets ``frm_drop_o``.
 * A ``div_sync_i`` that arrives while a correction is waiting or in progress
-  is ignored.
+  is ignored. A correction is in progress up to and including the edge at
+  which the counter leaves its held value.
 
 In test mode every divided clock is ``clk`` itself.
 

@@ -24,6 +24,7 @@ module clk_unit (
   logic       sync_q;
   logic       reset_q;
   logic       busy_q;
+  logic       held_q;             // the previous cycle was held
   logic       waiting;
   logic [1:0] stretch_len;        // cycles the counter is ahead
   logic [1:0] hold_left;
@@ -89,10 +90,13 @@ module clk_unit (
   );
 
   // SYNC INPUT
+  // A correction lasts until the edge at which the counter leaves its held
+  // value, so a pulse sampled at that edge is ignored too.
   always_ff @(posedge clk_g) begin
     sync_q <= div_sync_i;
     reset_q <= ~rst_sync_n;
-    busy_q <= waiting_now | holding;
+    held_q <= holding;
+    busy_q <= waiting_now | holding | held_q;
   end
 
   // COUNTER
