@@ -49,13 +49,41 @@ LANE_PLACE_INPUTS := flow/deveron_lane/scan_stitch.tcl flow/deveron_lane/placed.
   constraints/deveron_lane.shift.sdc
 LANE_PLACE_KEY := $(call key,$(LANE_FLOORPLAN_KEY) $(call hash,$(LANE_PLACE_INPUTS)))
 
+# The stages after placement read their settings from route.mk, each from
+# its own section of it.
+LANE_ROUTE_CONFIG := flow/deveron_lane/route.mk
+route_settings = $(shell sed -n '/^\# $(1)$$/,/^\# [A-Z ]*$$/p' $(LANE_ROUTE_CONFIG) | sha256sum | cut -c1-16)
+
+LANE_CTS_INPUTS := flow/deveron_lane/tree.tcl flow/deveron_lane/clock.tcl flow/lib/report.tcl
+LANE_CTS_KEY := $(call key,$(LANE_PLACE_KEY) $(call hash,$(LANE_CTS_INPUTS)) \
+  $(call route_settings,CLOCK TREE))
+
+LANE_GRT_INPUTS := flow/deveron_lane/routed.tcl flow/lib/report.tcl
+LANE_GRT_KEY := $(call key,$(LANE_CTS_KEY) $(call hash,$(LANE_GRT_INPUTS)) \
+  $(call route_settings,GLOBAL ROUTE))
+
+LANE_ROUTE_KEY := $(call key,$(LANE_GRT_KEY) $(call route_settings,DETAILED ROUTE))
+
+LANE_FINAL_INPUTS := flow/deveron_lane/final.tcl flow/lib/report.tcl
+LANE_FINAL_KEY := $(call key,$(LANE_ROUTE_KEY) $(call hash,$(LANE_FINAL_INPUTS)) \
+  $(call route_settings,FINISH))
+
+LANE_ABSTRACT_INPUTS := flow/deveron_lane/abstract.tcl
+LANE_ABSTRACT_KEY := $(call key,$(LANE_FINAL_KEY) $(call hash,$(LANE_ABSTRACT_INPUTS)))
+
 # A stamp whose result is gone no longer stands.
 forget = $(if $(wildcard $(LANE_RESULTS)/$(2)),,$(shell rm -f $(LANE_STAMPS)/$(1).*))
 $(call forget,synth,1_synth.odb)
 $(call forget,floorplan,2_floorplan.odb)
 $(call forget,place,3_3_place_gp.odb)
+$(call forget,cts,4_cts.odb)
+$(call forget,grt,5_1_grt.odb)
+$(call forget,route,5_route.odb)
+$(call forget,final,6_final.gds)
+$(call forget,abstract,deveron_lane_fast.lib)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-check-fails lane-timing ci
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-check-fails lane-timing ci \
+  lane-cts lane-grt lane-route lane-final lane-abstract lane-image
 
 lane-synth: $(LANE_STAMPS)/synth.$(LANE_SYNTH_KEY)
 lane-floorplan: $(LANE_STAMPS)/floorplan.$(LANE_FLOORPLAN_KEY)
@@ -82,6 +110,41 @@ $(LANE_STAMPS)/place.$(LANE_PLACE_KEY): | $(LANE_STAMPS)/floorplan.$(LANE_FLOORP
 	done
 	touch $@
 
+lane-cts: $(LANE_STAMPS)/cts.$(LANE_CTS_KEY)
+lane-grt: $(LANE_STAMPS)/grt.$(LANE_GRT_KEY)
+lane-route: $(LANE_STAMPS)/route.$(LANE_ROUTE_KEY)
+lane-final: $(LANE_STAMPS)/final.$(LANE_FINAL_KEY)
+lane-abstract: $(LANE_STAMPS)/abstract.$(LANE_ABSTRACT_KEY)
+
+$(LANE_STAMPS)/cts.$(LANE_CTS_KEY): | $(LANE_STAMPS)/place.$(LANE_PLACE_KEY)
+	rm -f $(LANE_STAMPS)/cts.*
+	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	touch $@
+
+$(LANE_STAMPS)/grt.$(LANE_GRT_KEY): | $(LANE_STAMPS)/cts.$(LANE_CTS_KEY)
+	rm -f $(LANE_STAMPS)/grt.*
+	$(LANE_ORFS) do-5_1_grt
+	touch $@
+
+$(LANE_STAMPS)/route.$(LANE_ROUTE_KEY): | $(LANE_STAMPS)/grt.$(LANE_GRT_KEY)
+	rm -f $(LANE_STAMPS)/route.*
+	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(LANE_STAMPS)/final.$(LANE_FINAL_KEY): | $(LANE_STAMPS)/route.$(LANE_ROUTE_KEY)
+	rm -f $(LANE_STAMPS)/final.*
+	$(LANE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# Each corner's view is written in a session with that corner alone.
+$(LANE_STAMPS)/abstract.$(LANE_ABSTRACT_KEY): | $(LANE_STAMPS)/final.$(LANE_FINAL_KEY)
+	rm -f $(LANE_STAMPS)/abstract.*
+	for corner in slow fast; do \
+	  $(LANE_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/deveron_lane/abstract.tcl \
+	    RUN_LOG_NAME_STEM=7_abstract_$$corner; \
+	done
+	touch $@
+
 lane-check: lane-place
 	CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb $(call LANE_RUN,scripts/check_lane.tcl,check_lane)
 
@@ -98,3 +161,22 @@ lane-timing: lane-place
 
 # CI
 ci: lane-place lane-check lane-check-fails
+
+# OWN SIMULATIONS
+.PHONY: reset-x scan-shift
+
+# Four-state run of the top RTL through power-up reset. It must also fail
+# when div_sync_i is never pulsed, because the divider then stays unknown.
+reset-x:
+	scripts/reset_x_sim.sh
+	if scripts/reset_x_sim.sh --no-div-sync; then \
+	  echo "reset_x_sim passed without a divider pulse"; exit 1; fi
+	@echo "reset_x_sim failed without a divider pulse, as it must"
+
+# Shift through every chain of the placed lane. A scan enable tied low on one
+# flop leaves the chain trace intact, so only the simulation can fail it.
+scan-shift: lane-place
+	scripts/scan_shift_sim.sh --balanced 0:3 $(LANE_RESULTS)/3_3_place_gp.odb
+	if scripts/scan_shift_sim.sh --damage enable --balanced 0:3 $(LANE_RESULTS)/3_3_place_gp.odb; then \
+	  echo "scan_shift_sim passed a lane with a scan enable tied low"; exit 1; fi
+	@echo "scan_shift_sim failed the damaged lane, as it must"

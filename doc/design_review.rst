@@ -5,8 +5,8 @@ The table lists every fault that a review of the plan demonstrated with a
 worked case, how serious it is, what the design now does about it and which
 test or run will show that. Rows 1 to 12 come from the review of the
 architecture plan, rows 13 to 16 from a second review of this plan against
-the requirements. None of the tests exists yet, so each one is marked
-planned.
+the requirements. A test marked "passes" ran on the commit that last changed
+this table; one marked "planned" does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ planned.
        the squarer. The threshold comes from the model's bias sweep.
      - ``model/sweep_bias.py`` over 8/7 to 2 with a bias below 1/256 symbol,
        recorded in ``runs/detector_bias.rst``. ``+test=ratio2_offsets`` with
-       a known offset of either sign. Planned.
+       a known offset of either sign. Passes.
    * - 2
      - The detector's angle and the phase controller's position used
        different origins. At ratio 2, with correct timing and the first pilot
@@ -41,7 +41,7 @@ planned.
        plus or minus half a symbol.
      - ``+test=workload`` and ``+test=mid_ratio`` with no timing error. Every
        estimate is 0 within 1/128 symbol, frame after frame and for several
-       pilot alignments. Planned.
+       pilot alignments. Passes.
    * - 3
      - A realignment can stretch the divided clocks by as much as 3 ``clk``
        cycles, while each ``clk_div2`` edge collects only two cycles of lane
@@ -50,7 +50,7 @@ planned.
      - The loss is counted in ``frm_drop_count_o`` and latched in
        ``frm_drop_o``, and the Interface specification describes it.
      - ``+test=div_realign`` during traffic. Count and flag agree with the
-       model, and symbols flow again afterwards. Planned.
+       model, and symbols flow again afterwards. Passes.
    * - 4
      - The divider counter was cleared by ``rst_n``. Three times in four, a
        lone ``rst_n`` brought ``clk_div4`` back out of step with the framer's
@@ -63,7 +63,7 @@ planned.
        block in power-up reset.
      - ``+test=rst_alone``, where ``div_phase_o`` keeps its phase. Four-state
        reset script, with the pulse given in reset, shows every control
-       output known. Planned.
+       output known. Bench run passes; the four-state script is planned.
    * - 5
      - A tile came to 16.72 + 3 + 72 + 3 + 16.72 = 111.44 um for a 110 um
        pitch. A lane sized for 57.9% at synthesis ends at 62 to 72% once the
@@ -73,7 +73,9 @@ planned.
        The pitch is derived from the tile, and the symbol port uses both M4
        and M6.
      - Floorplan check script that finds the sizes by query and measures
-       utilization and channel width on the routed lane and top. Planned.
+       utilization and channel width on the routed lane and top. The lane's
+       placed check (``scripts/check_lane.tcl``) passes; the routed lane and
+       the top are planned.
    * - 6
      - Over the lanes the top can route only vertically on M7, so each
        east-west net had to find room in a channel. At column 0 the upper
@@ -89,7 +91,7 @@ planned.
        the broadcast at the top.
      - Global route of the top without overflow, and the channel track count
        from the floorplan check script, kept with the congestion map in
-       ``runs/``. Planned.
+       ``runs/``. Planned (global route of the top).
    * - 7
      - The stage budgets had been made with fast-corner flop numbers. At SS
        an RVT scan flop needs 91 ps from clock to output and 36 ps of setup.
@@ -101,7 +103,8 @@ planned.
        placed at the hub and drive the macro pins with no logic in between.
      - ``signoff`` timing (slack) at SS including OCV, uncertainty, scan
        flops and clock gates, and the flat timing script across the
-       boundary. Planned.
+       boundary. Placed timing of the lane in ``runs/lane-5.rst``; the top and
+       sign-off timing are planned.
    * - 8
      - In shift a test mux went around the divider flop, so flops on the
        divided clocks saw their edge about 88 ps sooner than in function.
@@ -137,7 +140,7 @@ planned.
      - ``+test=rst_alone``, ``+test=ring_rst_alone`` and
        ``+test=ring_errors`` with ring traffic. Nothing is written, the
        status reads refused, and the first write after the reset takes
-       effect. Planned.
+       effect. Passes.
    * - 11
      - A backward correction applied in the last cycle with samples can put
        the position between -1 and 0. If ``smp_valid_i`` then drops, the
@@ -146,7 +149,8 @@ planned.
      - high
      - A cycle with no new samples still issues a symbol whose position is
        below 0, taking it from offset 8 of the held window.
-     - ``+test=gaps_corr_back``, no symbol later than 18 cycles. Planned.
+     - ``+test=gaps_corr_back`` and ``+test=corrections``, no symbol later
+       than 18 cycles. Passes.
    * - 12
      - A lone ``rst_n`` restarted the block's symbol count but not the
        framer's. Pilot requests after that captured payload as pilot and
@@ -157,7 +161,7 @@ planned.
        that ``frm_restart_ack_i`` clears. Requests compare modulo 2**16, and
        an index already gone by is refused.
      - ``+test=rst_alone`` followed by a pilot request. The restart shows on
-       the port and no correction is taken from payload. Planned.
+       the port and no correction is taken from payload. Passes.
    * - 13
      - A lone ring reset could split a settings or coefficient write. The
        ``clk`` copy of ``ring_rst_n`` fell asynchronously, so it could cut
@@ -168,7 +172,7 @@ planned.
        one flop more than the copy, so the reset always arrives first. The
        held write address and data carry no reset.
      - ``+test=ring_rst_alone``, where each write is either whole or absent.
-       Planned.
+       Passes.
    * - 14
      - With ``clk_div2`` in step and ``clk_div4`` not, freezing the whole
        counter shifted ``clk_div2`` by one of its periods. An equalizer
@@ -180,7 +184,7 @@ planned.
        stretch has a count of 0, and its symbols go to the drop count. The
        framer's valid flag is deferred in the same way.
      - ``+test=div_realign`` with a receiver on a divider of its own.
-       Planned.
+       Passes.
    * - 15
      - A backward correction inside a gap in the samples exceeded the 18
        cycle latency. The symbol it produced came from a held window whose
@@ -188,7 +192,7 @@ planned.
      - medium
      - A backward correction waits for a cycle that follows a cycle with new
        samples.
-     - ``+test=gaps_corr_back``, latency checked for every symbol. Planned.
+     - ``+test=gaps_corr_back``, latency checked for every symbol. Passes.
    * - 16
      - A new rate arrived bit by bit. The 24-bit ratio needs two 16-bit ring
        writes, so for a ring cycle or longer the phase controller ran on a

@@ -187,9 +187,19 @@ module timing_det (
   // domain into this edge stay short. Everything else loads one cycle later.
   always_ff @(posedge clk_div4) begin
     if (first) begin
+      step <= interp ? {1'b0, inv_ratio} : {inv_ratio, 1'b0};
+    end
+  end
+
+  // These two set the launch count, which is compared in the first cycle
+  // already, so they must not start unknown.
+  always_ff @(posedge clk_div4) begin
+    if (!rst_n) begin
+      interp_on <= 1'b0;
+      rows_used <= 5'd0;
+    end else if (first) begin
       interp_on <= interp;
       rows_used <= rows;
-      step <= interp ? {1'b0, inv_ratio} : {inv_ratio, 1'b0};
     end
   end
 

@@ -1731,6 +1731,15 @@ module deveron_tr_tb;
       reg_write(ADDR_BANK_SEL, 16'((i % 2 == 0) ? 1 : 0));
       wait_cycles($urandom_range(3, 40));
     end
+
+    // a ratio written in halves and never committed changes no symbol
+    reg_write(ADDR_RATIO_LO, 16'h4925);
+    wait_cycles(40);
+    reg_write(ADDR_RATIO_HI, 16'h0012);
+    wait_cycles(60);
+    reg_write(ADDR_RATIO_LO, RATIO_ONE_HALF[15:0]);
+    reg_write(ADDR_RATIO_HI, {8'h00, RATIO_ONE_HALF[23:16]});
+    wait_cycles(60);
     ring_read(status);
     if (status !== 16'h0008)
       fail($sformatf("ring status %h at the end, expected 0008", status));

@@ -62,7 +62,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/placed.tcl
 
-# CLOCK TREE
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(LANE_FLOW_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 15
+# CLOCK TREE TO GDS
+# The later stages' settings stand in a file of their own, so that changing
+# them leaves the floorplan and placement standing.
+include $(LANE_FLOW_DIR)/route.mk
