@@ -159,8 +159,29 @@ lane-check-fails: lane-place
 lane-timing: lane-place
 	CHECK_ODB=$(LANE_RESULTS)/3_3_place_gp.odb $(call LANE_RUN,scripts/report_lane_timing.tcl,timing_lane)
 
+# TOP
+include flow/deveron_tr/top.mk
+
 # CI
-ci: lane-place lane-check lane-check-fails
+# The README's test command. The function checks and the lane flow run side
+# by side under make -j3; each signoff run has its own folder.
+CI_OUT := build/ci
+
+.PHONY: ci-function-lane ci-function-top ci-early-lane ci-early-top
+
+ci: ci-function-lane ci-function-top lane-place lane-check lane-check-fails ci-early-lane ci-early-top reset-x
+
+ci-function-lane:
+	signoff run signoff/deveron_lane.toml --only lock,design,bench,coverage,mutants -j 2 --out $(CI_OUT)/lane_function
+
+ci-function-top:
+	signoff run signoff/deveron_tr.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/top_function
+
+ci-early-lane: lane-place
+	signoff run signoff/deveron_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/lane_early
+
+ci-early-top: top-synth
+	signoff run signoff/deveron_tr.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top_early
 
 # OWN SIMULATIONS
 .PHONY: reset-x scan-shift

@@ -1,0 +1,40 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails on M1 and M2 in the top's rows, straps on M7 to M9 over the whole block.
+# The chip grid feeds the M9 straps.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# Cut pitches above M6 keep the via arrays apart by the deck's spacing, which
+# is wider than the technology LEF's.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# LANES
+# The lane's supply pins are its M6 straps; the top's M7 straps land on them.
+define_pdn_grid -macro -cells deveron_lane -name lane -voltage_domains CORE \
+  -grid_over_boundary
+add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# COEFFICIENT MACROS
+# The macro's supply is its M4 stripes. An M5 and M6 grid over each macro
+# reaches them and meets the top's M7 straps.
+define_pdn_grid -macro -cells fakeram_256x128 -name ram -voltage_domains CORE \
+  -grid_over_boundary -halo {0 0 0 0}
+add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.12 -pitch 2.4 -offset 1.2
+add_pdn_stripe -grid ram -layer M6 -width 0.288 -spacing 0.288 -pitch 5.76 -offset 1.5
+add_pdn_connect -grid ram -layers {M4 M5}
+add_pdn_connect -grid ram -layers {M5 M6}
+add_pdn_connect -grid ram -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,0 +1,74 @@
+# TOP (deveron_tr)
+FLOW_HOME   ?= /opt/orfs/flow
+TOP_CONFIG  := flow/deveron_tr/config.mk
+TOP_WORK    ?= $(CURDIR)/build/deveron_tr
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/deveron_tr/base
+TOP_OUT     ?= $(CURDIR)/build/topflow
+
+# The top keeps to six threads.
+TOP_CORES := 6
+TOP_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+  NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+.PHONY: top-lane-views top-synth top-floorplan top-place top-replace top-check top-report top-image
+
+# LANE VIEWS
+# Written from the lane flow's latest database until its own abstract exists.
+TOP_LANE_ODB ?= $(lastword $(wildcard $(addprefix $(CURDIR)/build/deveron_lane/results/asap7/deveron_lane/base/, \
+  2_floorplan.odb 3_3_place_gp.odb 3_place.odb 4_cts.odb 6_final.odb)))
+
+top-lane-views:
+	for corner in slow fast; do \
+	  LANE_ODB=$(TOP_LANE_ODB) LANE_SDC=$(CURDIR)/constraints/deveron_lane.func.sdc \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(TOP_OUT)/lane_views \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/deveron_lane/config.mk WORK_HOME=$(TOP_OUT)/lane_views_run \
+	    NUM_CORES=$(TOP_CORES) run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/lane_views.tcl \
+	    RUN_LOG_NAME_STEM=lane_views_$$corner; \
+	done
+	echo "$(TOP_LANE_ODB)" > $(TOP_OUT)/lane_views/source.txt
+
+# FLOW
+# The synthesized netlist alone, which needs no lane views.
+top-synth:
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+
+top-floorplan:
+	$(TOP_ORFS) floorplan
+
+top-place:
+	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
+
+# ORFS follows the netlist's and the views' dates, not the hooks': after a
+# change to a script here, the floorplan and placement are made again.
+top-replace:
+	$(TOP_ORFS) clean_floorplan clean_place
+	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
+
+# CHECKS
+# The library's checks on the placed top, one mode a session.
+top-check:
+	status=0; \
+	for mode in flow func shift; do \
+	  CHECK_ODB=$(TOP_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/constraints/deveron_tr.$$mode.sdc \
+	  CHECK_FREE=$$([ $$mode = shift ] && echo test_mode) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/checks.tcl RUN_LOG_NAME_STEM=3_9_checks_$$mode \
+	  || status=1; \
+	done; \
+	exit $$status
+
+# REPORTS
+top-report:
+	mkdir -p $(TOP_OUT)
+	REPORT_ODB=$(TOP_RESULTS)/3_3_place_gp.odb REPORT_DIR=$(TOP_OUT) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/report.tcl RUN_LOG_NAME_STEM=report
+
+top-image:
+	mkdir -p $(TOP_OUT)
+	TOP_IMAGE_ODB=$(TOP_RESULTS)/3_3_place_gp.odb TOP_IMAGE_TSV=$(TOP_OUT)/deveron_tr_gp.tsv \
+	  openroad -no_init -no_splash -exit flow/deveron_tr/image_data.tcl
+	klayout -zz -r flow/deveron_tr/image.py -rd data=$(TOP_OUT)/deveron_tr_gp.tsv \
+	  -rd out=$(TOP_OUT)/deveron_tr_gp.png
