@@ -71,7 +71,8 @@
       "+test=rst_alone",
       "+test=ring_rst_alone",
       "+test=div_realign",
-      "+test=corrections"
+      "+test=corrections",
+      "+test=random_lanes"
     ]
   },
   "spec": "doc/interface.rst",

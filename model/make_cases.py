@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import random
 import shutil
@@ -114,7 +115,8 @@ class GapsAroundCorrections:
 # CASES
 
 class Case:
-    def __init__(self, name, ratio, lines, seed, pilots, requests, timing, valid=None, expect=None):
+    def __init__(self, name, ratio, lines, seed, pilots, requests, timing, valid=None, expect=None, gain=1.0,
+                 step_margin=None, step_from=0):
         self.name = name
         self.ratio = ratio
         self.lines = lines
@@ -124,12 +126,58 @@ class Case:
         self.timing = timing
         self.valid = valid or AlwaysValid()
         self.expect = expect         # check on the list of estimates
+        self.gain = gain             # applied after the generator, clipped to 8 bits
+        self.step_margin = step_margin   # estimates from step_from on lie this near a rounding step
+        self.step_from = step_from
+
+
+def step_distance(estimate, settings):
+    """Distance of the unrounded estimate from the nearest rounding step of e, in 2**-18 symbol."""
+    fine = dsp.estimate_fine(estimate.samples, estimate.p0, settings.ratio, settings.inv_ratio, settings.interp)
+    half = 1 << (dsp.ANGLE_BITS - 8)
+    return fine % (2 * half) - half
+
+
+def amplify(signal, gain):
+    def clip(value):
+        return max(-128, min(127, int(math.floor(value * gain + 0.5))))
+    return [(clip(i), clip(q)) for i, q in signal]
 
 
 def sign_check(signs):
     def check(values):
         return len(values) == len(signs) and all(v * s > 0 for v, s in zip(values, signs))
     return check
+
+
+# Timing offsets in symbols for the pilots after the first one in mid_ratio.
+# They were trimmed so that each estimate lies a few 2**-18 symbol to one side
+# of a rounding step of e, where the smallest error in the squarer or the
+# correlator changes the result. They hold only for the model as it stands, so
+# run_case checks the distance again.
+MID_RATIO_OFFSETS = [0.245635, 0.394285, 0.684065, 0.916833, 1.106001,
+                     0.925478, 1.16034, 0.885216, 1.215481, 0.981989]
+
+
+def mid_ratio():
+    ratio = 1.53
+    pilots = [1000]
+    requests = [(120, 1000)]
+    points = [(1130, 0.1)]
+    for n, offset in enumerate(MID_RATIO_OFFSETS):
+        line = 712 + 530 * n
+        pilot = int(line * 8 / ratio) + 120
+        pilots.append(pilot)
+        requests.append((line, pilot))
+        points += [(pilot - 80, offset), (pilot + 130, offset)]
+    return Case('mid_ratio', ratio, requests[-1][0] + 540, 153,
+                pilots=pilots,
+                requests=requests,
+                timing=step_timing(points),
+                expect=lambda values: len(values) == len(pilots) and values[0] > 0,
+                gain=1.25,
+                step_margin=64,
+                step_from=1)
 
 
 def cases():
@@ -144,11 +192,7 @@ def cases():
              requests=[(200, 1000), (1300, 5600)],
              timing=step_timing([(5100, 0.2), (5400, -0.15)]),
              expect=sign_check([1, -1])),
-        Case('mid_ratio', 1.53, 1200, 153,
-             pilots=[1000],
-             requests=[(120, 1000)],
-             timing=lambda k: 0.1,
-             expect=sign_check([1])),
+        mid_ratio(),
         Case('gaps_corr_back', 1.94, 2600, 194,
              pilots=[800, 4300],
              requests=[(100, 800), (1200, 4300), (1600, 6000), (2400, 100)],
@@ -200,6 +244,8 @@ def run_case(case):
     # The signal runs at the ratio register's value, so that zero timing
     # offset means that the loop is exactly right.
     signal = dsp.make_signal(ratio / block.ONE, 8 * case.lines, case.timing, case.pilots, case.seed, NOISE_DB)
+    if case.gain != 1.0:
+        signal = amplify(signal, case.gain)
     garbage = random.Random(case.seed + 1)
     requests = {}
     for line, pilot in case.requests:
@@ -228,6 +274,11 @@ def run_case(case):
     values = [estimate.e for estimate in model.estimates]
     if case.expect is not None and not case.expect(values):
         raise RuntimeError('%s: unexpected estimates %s' % (case.name, values))
+    if case.step_margin is not None:
+        for n, estimate in enumerate(model.estimates[case.step_from:], case.step_from):
+            distance = step_distance(estimate, model.settings)
+            if abs(distance) > case.step_margin:
+                raise RuntimeError('%s: estimate %d lies %d from a rounding step' % (case.name, n, distance))
 
     return {
         'signal': signal,

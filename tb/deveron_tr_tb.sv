@@ -10,6 +10,7 @@ module deveron_tr_tb;
   localparam int MAX_PILOTS = 256;
   localparam int COEF_PARTS = 2048;
   localparam int MAX_WINDOWS = 256;
+  localparam int RANDOM_ROUNDS = 160;
 
   localparam logic [23:0] RATIO_DEFAULT = 24'h124925;
   localparam logic [23:0] RATIO_MIN = 24'h124925;
@@ -156,7 +157,7 @@ module deveron_tr_tb;
   event ring_done;
   bit rst_request = 1'b0;
   bit sync_request = 1'b0;
-  int traffic_mode = 0;              // 0 idle, 1 random, 2 case stimulus, 3 pilot tone
+  int traffic_mode = 0;              // 0 idle, 1 random, 2 case stimulus, 3 pilot tone, 4 scaled random
   real tone_delay = 0.0;             // timing of the tone, in samples
   longint tone_sample = 0;
   int valid_percent = 100;
@@ -228,6 +229,8 @@ module deveron_tr_tb;
   int corrections_applied = 0;
   int corrections_back = 0;
   int lane_use [9];                  // cycles by number of symbols issued
+  int saturated = 0;                 // expected symbols with I or Q at a rail
+  int edge_sums = 0;                 // lane 7 sums placed on a rounding step
 
   // Settings as the bench expects them
   logic [23:0] shadow_ratio = RATIO_DEFAULT;
@@ -437,6 +440,8 @@ module deveron_tr_tb;
           entry.value[b] = lane_symbol(ref_window, lane_offset, coef_model[b][phase]);
         end
       end
+      if (entry.value[ref_bank][15:8] inside {8'h7f, 8'h80} || entry.value[ref_bank][7:0] inside {8'h7f, 8'h80})
+        saturated++;
       expected_q.push_back(entry);
       if (pilot_state == 1 && 16'(entry.index) == pilot_index_armed) begin
         pilot_state = 2;
@@ -973,6 +978,104 @@ module deveron_tr_tb;
     return row;
   endfunction
 
+  // Samples at a random scale each, so that lane sums seldom reach the rails
+  function automatic logic [127:0] scaled_row();
+    logic [127:0] row;
+    row = random_row();
+    for (int j = 0; j < 16; j++)
+      row[8 * j +: 8] = 8'($signed(row[8 * j +: 8]) >>> $urandom_range(0, 5));
+    return row;
+  endfunction
+
+  // The tone only has to reach the rows that a pilot capture will take
+  function automatic bit tone_due();
+    if (pilot_state == 2)
+      return 1'b1;
+    return pilot_state == 1 && 16'(pilot_index_armed - 16'(ref_index)) < 16'd40;
+  endfunction
+
+  // Exact sum of one lane, component 1 for I and 0 for Q
+  function automatic longint lane_sum(logic [383:0] window, int offset, logic [127:0] coef, int component);
+    longint sum;
+    logic [15:0] sample;
+    sum = 0;
+    for (int t = 0; t < TAPS; t++) begin
+      sample = window[16 * (offset + 15 - t) +: 16];
+      sum += longint'($signed(coef[8 * t +: 8])) * longint'($signed(sample[8 * component +: 8]));
+    end
+    return sum;
+  endfunction
+
+  // In a cycle that will issue eight symbols, one new sample of each component is set so that lane 7's
+  // sum lands one below a rounding step or exactly on it. Any small error in the lane then changes
+  // the symbol, which random samples would show only once in about a hundred symbols.
+  function automatic logic [127:0] rounding_edge_row(logic [127:0] data);
+    longint p;
+    longint candidate;
+    longint sum;
+    longint rest;
+    longint coef_value;
+    longint need;
+    longint low_value;
+    longint high_value;
+    int offset;
+    int phase;
+    int taps [$];
+    int tap;
+    int bit_position;
+    int target;
+    int solution;
+    logic [127:0] coef;
+    logic [383:0] window;
+
+    // the phase controller's view of the next cycle, with this row new
+    p = ref_pos;
+    if (ref_corr_pending && (ref_corr >= 0 || ref_v_prev))
+      p = ref_pos + ref_corr;
+    candidate = p + 7 * ref_ratio;
+    if (candidate >= (longint'(8) << 20) || window_open)
+      return data;
+    offset = int'(candidate >>> 20) + 1;
+    phase = int'((candidate >> 12) & 255);
+    coef = coef_model[ref_bank][phase];
+
+    for (int component = 0; component < 2; component++) begin
+      // taps on the new row with an odd coefficient can reach every residue
+      taps.delete();
+      for (int t = 0; t < offset && t < TAPS; t++)
+        if (coef[8 * t])
+          taps.push_back(t);
+      if (taps.size() == 0)
+        continue;
+      tap = taps[$urandom_range(0, taps.size() - 1)];
+      bit_position = 16 * (offset - 1 - tap) + 8 * component;
+      window = {data, ref_window[383:128]};
+      sum = lane_sum(window, offset, coef, component);
+      coef_value = longint'($signed(coef[8 * tap +: 8]));
+      rest = sum - coef_value * longint'($signed(data[bit_position +: 8]));
+
+      // sum + 64 one below a multiple of 128, or on it
+      target = $urandom_range(0, 1) ? 63 : 64;
+      need = (((longint'(target) - rest) % 128) + 128) % 128;
+      solution = 0;
+      while ((((coef_value * solution - need) % 128) + 128) % 128 != 0)
+        solution++;
+      low_value = rest + coef_value * (solution - 128);
+      high_value = rest + coef_value * solution;
+      if ((low_value < 0 ? -low_value : low_value) < (high_value < 0 ? -high_value : high_value)) begin
+        solution -= 128;
+        sum = low_value;
+      end
+      else begin
+        sum = high_value;
+      end
+      data[bit_position +: 8] = 8'(solution);
+      if (sum > -16000 && sum < 16000)
+        edge_sums++;
+    end
+    return data;
+  endfunction
+
   task automatic drive_cycle(int c);
     bit valid;
     logic [127:0] data;
@@ -1022,6 +1125,17 @@ module deveron_tr_tb;
         data = tone_row();
         if (valid && !reset_cycle[c])
           tone_sample += 8;
+      end
+      4: begin
+        valid = ($urandom_range(0, 99) < valid_percent);
+        data = tone_row();
+        if (!tone_due())
+          data = scaled_row();
+        if (valid && !reset_cycle[c]) begin
+          tone_sample += 8;
+          if (!tone_due())
+            data = rounding_edge_row(data);
+        end
       end
       2: begin
         line = c - case_start;
@@ -2050,8 +2164,9 @@ module deveron_tr_tb;
 
   // Estimates on a pilot tone whose timing moves between pilots, so that corrections go both ways.
   // A correction back that takes the position below 0 fills all eight lanes, so the tone is moved by
-  // slightly more than the position whenever the position is small.
-  task automatic test_corrections();
+  // slightly more than the position whenever the position is small. With alternate set, a forward
+  // correction puts the position just above 0 again, so that every second correction can go back.
+  task automatic steer_corrections(int rounds, bit gaps, bit alternate = 1'b0);
     int estimates_before;
     real ratio;
     real position;
@@ -2060,21 +2175,17 @@ module deveron_tr_tb;
     int wrong_sign;
     tone_sign = 1.0;
     wrong_sign = 0;
-    load_bank_by_part7(1);
-    write_settings(RATIO_DEFAULT, INV_RATIO_DEFAULT, 16'h0002, 1);
-    ref_on = 1'b1;
-    valid_percent = 85;
-    traffic_mode = 3;
-    wait_cycles(20);
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < rounds; i++) begin
       while (busy_state != 0 || ref_corr_pending)
         @(cycle_done);
       ratio = real'(ref_ratio) / 1048576.0;
       position = real'(ref_pos) / 1048576.0;
-      if (i % 5 == 4)
+      if (i % 5 == 4 && !alternate)
         wanted = (real'($urandom_range(0, 99)) / 100.0 - 0.5) * ratio;
       else if (position < 0.4 * ratio)
         wanted = -(position + 0.06 + 0.12 * real'($urandom_range(0, 99)) / 100.0);
+      else if (alternate && ratio - position < 0.25 * ratio)
+        wanted = ratio - position + 0.1 + 0.1 * real'($urandom_range(0, 99)) / 100.0;
       else
         wanted = 0.45 * ratio;
       tone_delay += tone_sign * wanted;
@@ -2089,13 +2200,43 @@ module deveron_tr_tb;
         tone_sign = -tone_sign;
         wrong_sign = 0;
       end
-      valid_percent = (i % 4 == 3) ? 80 : 100;
+      if (gaps)
+        valid_percent = (i % 4 == 3) ? 80 : 100;
     end
     wait_cycles(60);
     $display("corrections: %0d applied, %0d back, cycles with 8 symbols %0d, with 0 symbols %0d",
              corrections_applied, corrections_back, lane_use[8], lane_use[0]);
+  endtask
+
+  task automatic test_corrections();
+    load_bank_by_part7(1);
+    write_settings(RATIO_DEFAULT, INV_RATIO_DEFAULT, 16'h0002, 1);
+    ref_on = 1'b1;
+    valid_percent = 85;
+    traffic_mode = 3;
+    wait_cycles(20);
+    steer_corrections(64, 1'b1);
     if (corrections_back < 20 || lane_use[8] < 16)
       fail("bench: too few corrections back");
+  endtask
+
+  // Random words in every phase of bank B and scaled random samples at ratio 8/7, so that lanes 0 to 6
+  // work in every cycle. The tone only reaches the captured rows, and it steers corrections back that
+  // bring in lane 7, with its sums on rounding steps.
+  task automatic test_random_lanes();
+    for (int phase = 0; phase < 256; phase++)
+      load_word(1, phase, random_coef_word());
+    write_settings(RATIO_DEFAULT, INV_RATIO_DEFAULT, 16'h0002, 1);
+    ref_on = 1'b1;
+    valid_percent = 100;
+    traffic_mode = 4;
+    wait_cycles(20);
+    steer_corrections(RANDOM_ROUNDS, 1'b0, 1'b1);
+    $display("random lanes: %0d lane 7 sums on a rounding step, %0d symbols at a rail", edge_sums, saturated);
+    if (lane_use[8] < RANDOM_ROUNDS / 4 || edge_sums < RANDOM_ROUNDS / 2)
+      fail("bench: too few cycles with 8 symbols");
+    if (saturated * 10 > delivered)
+      fail("bench: samples too large, more than one symbol in 10 at a rail");
   endtask
 
   // RUN SELECTION
@@ -2115,6 +2256,8 @@ module deveron_tr_tb;
     endcase
     if (test_name inside {"workload", "ratio2_offsets", "mid_ratio", "gaps_corr_back", "corr_extremes"})
       watchdog_us = 80;
+    if (test_name == "random_lanes")
+      watchdog_us = 200;
     void'($value$plusargs("ring_ns=%f", ring_period_ns));
     fork
       begin
@@ -2136,6 +2279,7 @@ module deveron_tr_tb;
       "ring_rst_alone": test_ring_rst_alone();
       "div_realign": test_div_realign();
       "corrections": test_corrections();
+      "random_lanes": test_random_lanes();
       default: fail({"unknown test ", test_name});
     endcase
 
