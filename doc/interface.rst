@@ -608,12 +608,15 @@ Coefficients
 
 Each lane has two 256x128 macros, bank A (0) and bank B (1), with the same
 contents in every lane. The active bank is read. A coefficient write goes to
-all eight lanes' copies of its bank. Each lane assembles the 16-bit parts in a
-write register; the write of part 7 writes the whole register to the macros at
-the given phase. A part written to the active bank is refused with result 2
-and changes nothing, so a bank swap between parts refuses the rest of that
-word. The parts need not come in order; part 7 writes whatever the register
-holds.
+all eight lanes' copies of its bank. Each bank has a write register in every
+lane, which collects the 16-bit parts written to that bank. The write of part
+7 writes the whole register to the bank's macros at the given phase. A part
+written to the active bank is refused with result 2 and changes nothing, so a
+bank swap between parts refuses the rest of that word.
+
+The parts of one bank's word need not come in order. Parts written to the
+other bank in between, after a bank swap, leave its register as it is. Part 7
+writes whatever that bank's register holds.
 
 Lane reads and ring writes never meet on one macro, because reads go to the
 active bank and writes to the other. The bank select travels with each read,

@@ -61,7 +61,8 @@ unit                placed        contents
                                   registers of each bank
 ``bcast_pipe`` (3)  spine         window repeater, one per tile column
 ``coef_bank`` (8)   by its tile   two ``coef_ram`` wrappers (bank A and B),
-                                  bank bit delay, 128-bit write register
+                                  bank bit delay, a 128-bit write register
+                                  beside each macro
 ``compactor``       spine, east   two ``clk_div2`` stages onto the symbol
                                   port, drop count
 ``pilot_buf``       spine         16 rows of eight samples, read mux
@@ -473,7 +474,8 @@ Over a lane the top may use M7 alone, and M7 is vertical.
   outputs then reach the compactor down the east macro column. They stay out of
   the upper channel's column 0 stretch and out of the hub's macro column.
 * The 16-bit coefficient write bus runs from ``settings`` along the spine and
-  up the macro columns to the eight write registers.
+  up the macro columns to the sixteen write registers, one beside each macro,
+  so that no 128-bit word has to cross a lane.
 
 The lane routing layers are M1 to M6, and top-level signals use M1 to M7.
 
@@ -537,13 +539,13 @@ unit                                                        flops
 ==========================================================  =====
 ``pilot_buf``, 16 rows x 8 samples x 16 bits                2,048
 ``bcast_pipe``, 3 x 384                                     1,152
-``coef_bank`` write registers, 8 x 128                      1,024
+``coef_bank`` write registers, 16 x 128                     2,048
 ``compactor``, two stages                                   550
 ``smp_in`` and ``history``                                  390
 ``phase_ctrl`` with lane controls, address and bank         530
 ``timing_det`` and framer port                              460
 ``settings``, ``ring_node``, ``clk_unit``                   260
-total                                                       6,414
+total                                                       7,438
 ==========================================================  =====
 
 Verification

@@ -59,7 +59,7 @@ class Settings:
 class Registers:
     def __init__(self):
         self.banks = [[[0] * 8 for phase in range(256)] for bank in range(2)]
-        self.assembly = [0] * 8
+        self.assembly = [[0] * 8 for bank in range(2)]
         self.reset()
 
     def reset(self):
@@ -83,9 +83,9 @@ class Registers:
             part = address & 7
             if bank == self.active.bank:
                 return RESULT_ACTIVE, None
-            self.assembly[part] = data
+            self.assembly[bank][part] = data
             if part == 7:
-                self.banks[bank][phase] = list(self.assembly)
+                self.banks[bank][phase] = list(self.assembly[bank])
             return RESULT_DONE, None
 
         # shadows

@@ -1,4 +1,4 @@
-// Both coefficient banks of one lane and their write assembly register.
+// Both coefficient banks of one lane, each with its own write assembly register.
 // Kept as its own level, so that synthesis does not merge the copies.
 (* keep_hierarchy *)
 module coef_bank (
@@ -11,20 +11,24 @@ module coef_bank (
   input  logic         rd_bank,
   input  logic         cw_valid,
   input  logic [2:0]   cw_part,
+  input  logic         cw_bank,
   input  logic [15:0]  cw_data,
   output logic [127:0] coef_a,
   output logic [127:0] coef_b,
   output logic         bank
 );
 
-  logic [7:0][15:0] word;
+  // The macros sit on opposite sides of the lane, so each one gets its own
+  // word register and only the 16-bit write bus has to reach both sides.
+  logic [7:0][15:0] word_a;
+  logic [7:0][15:0] word_b;
 
   // MACROS
   coef_ram u_ram_a (
     .clk   (clk),
     .addr  (addr_a),
     .we    (we_a),
-    .wdata (word),
+    .wdata (word_a),
     .rdata (coef_a)
   );
 
@@ -32,7 +36,7 @@ module coef_bank (
     .clk   (clk),
     .addr  (addr_b),
     .we    (we_b),
-    .wdata (word),
+    .wdata (word_b),
     .rdata (coef_b)
   );
 
@@ -45,8 +49,14 @@ module coef_bank (
   // WRITE ASSEMBLY
   for (genvar p = 0; p < 8; p++) begin : g_part
     always_ff @(posedge clk) begin
-      if ((cw_valid & (cw_part == 3'(p))) | test_mode) begin
-        word[p] <= cw_data;
+      if ((cw_valid & ~cw_bank & (cw_part == 3'(p))) | test_mode) begin
+        word_a[p] <= cw_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if ((cw_valid & cw_bank & (cw_part == 3'(p))) | test_mode) begin
+        word_b[p] <= cw_data;
       end
     end
   end

@@ -83,7 +83,6 @@ module deveron_tr
   logic [15:0]            sym_idx;
   logic                   corr_pending;
   logic                   hit;
-  logic                   hit_v;
   logic [23:0]            p0;
   logic [LANES-1:0][3:0]  lane_offset;
   logic [LANES-1:0]       lane_valid;
@@ -219,7 +218,6 @@ module deveron_tr
     .sym_idx      (sym_idx),
     .corr_pending (corr_pending),
     .hit          (hit),
-    .hit_v        (hit_v),
     .p0           (p0),
     .lane_offset  (lane_offset),
     .lane_valid   (lane_valid),
@@ -270,6 +268,7 @@ module deveron_tr
     .rd_bank   (rd_bank[0]),
     .cw_valid  (cw_valid),
     .cw_part   (cw_part),
+    .cw_bank   (cw_bank),
     .cw_data   (cw_data),
     .coef_a    (coef_a[0]),
     .coef_b    (coef_b[0]),
@@ -286,6 +285,7 @@ module deveron_tr
     .rd_bank   (rd_bank[1]),
     .cw_valid  (cw_valid),
     .cw_part   (cw_part),
+    .cw_bank   (cw_bank),
     .cw_data   (cw_data),
     .coef_a    (coef_a[1]),
     .coef_b    (coef_b[1]),
@@ -302,6 +302,7 @@ module deveron_tr
     .rd_bank   (rd_bank[2]),
     .cw_valid  (cw_valid),
     .cw_part   (cw_part),
+    .cw_bank   (cw_bank),
     .cw_data   (cw_data),
     .coef_a    (coef_a[2]),
     .coef_b    (coef_b[2]),
@@ -318,6 +319,7 @@ module deveron_tr
     .rd_bank   (rd_bank[3]),
     .cw_valid  (cw_valid),
     .cw_part   (cw_part),
+    .cw_bank   (cw_bank),
     .cw_data   (cw_data),
     .coef_a    (coef_a[3]),
     .coef_b    (coef_b[3]),
@@ -334,6 +336,7 @@ module deveron_tr
     .rd_bank   (rd_bank[4]),
     .cw_valid  (cw_valid),
     .cw_part   (cw_part),
+    .cw_bank   (cw_bank),
     .cw_data   (cw_data),
     .coef_a    (coef_a[4]),
     .coef_b    (coef_b[4]),
@@ -350,6 +353,7 @@ module deveron_tr
     .rd_bank   (rd_bank[5]),
     .cw_valid  (cw_valid),
     .cw_part   (cw_part),
+    .cw_bank   (cw_bank),
     .cw_data   (cw_data),
     .coef_a    (coef_a[5]),
     .coef_b    (coef_b[5]),
@@ -366,6 +370,7 @@ module deveron_tr
     .rd_bank   (rd_bank[6]),
     .cw_valid  (cw_valid),
     .cw_part   (cw_part),
+    .cw_bank   (cw_bank),
     .cw_data   (cw_data),
     .coef_a    (coef_a[6]),
     .coef_b    (coef_b[6]),
@@ -382,6 +387,7 @@ module deveron_tr
     .rd_bank   (rd_bank[7]),
     .cw_valid  (cw_valid),
     .cw_part   (cw_part),
+    .cw_bank   (cw_bank),
     .cw_data   (cw_data),
     .coef_a    (coef_a[7]),
     .coef_b    (coef_b[7]),
@@ -566,7 +572,6 @@ module deveron_tr
     .rows         (rows),
     .commit       (commit),
     .hit          (hit),
-    .hit_v        (hit_v),
     .v            (v),
     .row          (newer_row),
     .done_ack     (done_ack),

@@ -19,8 +19,7 @@ module phase_ctrl
   input  logic [23:0]           corr_val,
   output logic [15:0]           sym_idx,
   output logic                  corr_pending,
-  output logic                  hit,
-  output logic                  hit_v,
+  output logic                  hit,            // symbol P was issued in the previous cycle
   output logic [23:0]           p0,
   output logic [LANES-1:0][3:0] lane_offset,
   output logic [LANES-1:0]      lane_valid,
@@ -59,8 +58,8 @@ module phase_ctrl
   logic [23:0]                  pos;
   logic [23:0]                  corr_add;        // correction applied this cycle
   logic [8:1][SUM_W-1:0]        step;            // k*r - 8
-  logic [8:1][SUM_W-1:0]        csa_sum;
-  logic [8:1][SUM_W-1:0]        csa_carry;
+  logic [8:1][SUM_W-1:0]        step_corr;       // step plus the detector's correction
+  logic [8:1][SUM_W-1:0]        loop_step;       // step plus the correction applied this cycle
   logic                         bank_read;
   logic [SUM_W-1:0]             pos_ext;
   logic [SUM_W-1:0]             corr_ext;
@@ -79,31 +78,48 @@ module phase_ctrl
   logic [15:0]                  idx_next;
   logic [3:0]                   count;
   logic                         corr_req_q;
+  logic [23:0]                  corr_in;         // corr_val, registered on this side
   logic                         corr_edge;
   logic                         corr_wait;
-  logic [23:0]                  corr_hold;
   logic                         applying;
   logic                         wait_next;
-  logic [23:0]                  wait_value;
   logic                         apply_next;
   logic                         armed;
   logic [15:0]                  arm_target;
   logic                         look;
   logic [15:0]                  distance;
+  logic                         hit_now;
+  logic [23:0]                  pilot_position;  // c_k of the lane that symbol P would take
   logic                         write_a;
   logic                         write_b;
 
   // STEP REGISTERS
   // New settings reach the loop in the second cycle after the commit edge.
+  // loop_step is the step plus the correction in the one cycle that applies
+  // it, so that every candidate c_k - 8 is a sum of two registers.
+  // step_corr is ready in time because the detector sets corr_val a clk_div4
+  // cycle ahead of corr_req. A commit discards a waiting correction, and the
+  // detector launches none at the first clk_div4 edge after a commit, so the
+  // steps in step_corr are never stale when it is used.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 1; k <= 8; k++) begin
         step[k] <= step_of(RATIO_RESET, k);
+        loop_step[k] <= step_of(RATIO_RESET, k);
       end
     end else if (commit | test_mode) begin
       for (int k = 1; k <= 8; k++) begin
         step[k] <= step_of(ratio, k);
+        loop_step[k] <= step_of(ratio, k);
       end
+    end else begin
+      loop_step <= apply_next ? step_corr : step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k <= 8; k++) begin
+      step_corr[k] <= step[k] + {corr_in[23], corr_in};
     end
   end
 
@@ -120,11 +136,8 @@ module phase_ctrl
   assign corr_ext = {corr_add[23], corr_add};
   assign cand[0] = pos_ext + corr_ext;
 
-  // The correction enters every candidate through a carry-save stage.
   for (genvar k = 1; k <= 8; k++) begin : g_cand
-    assign csa_sum[k] = pos_ext ^ corr_ext ^ step[k];
-    assign csa_carry[k] = {(pos_ext[SUM_W-2:0] & corr_ext[SUM_W-2:0]) | (pos_ext[SUM_W-2:0] & step[k][SUM_W-2:0]) | (corr_ext[SUM_W-2:0] & step[k][SUM_W-2:0]), 1'b0};
-    assign cand[k] = csa_sum[k] + csa_carry[k];
+    assign cand[k] = pos_ext + loop_step[k];
   end
 
   for (genvar k = 0; k <= 8; k++) begin : g_neg
@@ -191,45 +204,46 @@ module phase_ctrl
 
   // CORRECTION
   // The decision for the next cycle is taken here and registered, so that the
-  // loop starts from a plain register. A correction back waits for a cycle
-  // that follows one with new samples.
+  // loop starts from registers. A correction back waits for a cycle that
+  // follows one with new samples.
+  // The detector holds corr_val from a clk_div4 cycle before corr_req until
+  // its next estimate, and no pilot is armed while a correction is pending.
+  // corr_in is therefore settled whenever it is used, and the value crosses
+  // from the detector flop to flop.
   assign corr_edge = corr_req & ~corr_req_q;
   assign wait_next = corr_edge | corr_wait;
-  assign wait_value = corr_edge ? corr_val : corr_hold;
-  assign apply_next = wait_next & (~wait_value[23] | v) & ~commit;
+  assign apply_next = wait_next & (~corr_in[23] | v) & ~commit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       corr_req_q <= 1'b0;
+      corr_in <= '0;
       corr_wait <= 1'b0;
       applying <= 1'b0;
       corr_add <= '0;
     end else begin
       corr_req_q <= corr_req;
+      corr_in <= corr_val;
       corr_wait <= wait_next & ~apply_next & ~commit;
       applying <= apply_next;
-      corr_add <= apply_next ? wait_value : 24'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (corr_edge | test_mode) begin
-      corr_hold <= corr_val;
+      corr_add <= apply_next ? corr_in : 24'd0;
     end
   end
 
   assign corr_pending = corr_wait | applying;
 
   // PILOT HIT
+  // The hit and the position of symbol P are registered before they leave,
+  // so that the pilot capture does not hang on the loop. p0 follows one
+  // cycle later, long before the detector reads it.
   assign look = (armed | arm) & ~commit;
   assign distance = (armed ? arm_target : arm_idx) - sym_idx;
-  assign hit = look & (distance[15:3] == 13'd0) & issued[distance[2:0]];
-  assign hit_v = v;
+  assign hit_now = look & (distance[15:3] == 13'd0) & issued[distance[2:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (commit | hit) begin
+    end else if (commit | hit_now) begin
       armed <= 1'b0;
     end else if (arm) begin
       armed <= 1'b1;
@@ -243,8 +257,20 @@ module phase_ctrl
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit <= 1'b0;
+    end else begin
+      hit <= hit_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pilot_position <= position[distance[2:0]];
+  end
+
+  always_ff @(posedge clk) begin
     if (hit | test_mode) begin
-      p0 <= position[distance[2:0]] + P0_OFFSET;
+      p0 <= pilot_position + P0_OFFSET;
     end
   end
 

@@ -4,8 +4,7 @@ module pilot_buf (
   input  logic         rst_n,
   input  logic [4:0]   rows,
   input  logic         commit,
-  input  logic         hit,
-  input  logic         hit_v,
+  input  logic         hit,           // symbol P was issued in the previous cycle
   input  logic         v,
   input  logic [127:0] row,
   input  logic         done_ack,
@@ -21,11 +20,21 @@ module pilot_buf (
   // is therefore sample rd_addr at every clk_div4 edge, but not in the clk
   // cycle after rd_addr changes. The read mux is 8:1 instead of 128:1, and
   // a shift enable costs no more than a row write enable.
+  //
+  // The hit arrives registered, one cycle after the cycle of symbol P, so
+  // the capture runs one cycle behind on the previous cycle's row and valid
+  // bit. capture_done is not delayed: the last row's take sets it directly,
+  // so the detector starts at the same clk_div4 edge as without the delay.
+  // The closing shifts end at least four clk cycles before its first read.
   logic [127:0] buffer [16];     // no reset, written before every read
+  logic [127:0] row_last;        // w[8..15] of the previous cycle
   logic [127:0] row_hold;
+  logic         v_last;
+  logic [4:0]   rows_last;
   logic         shift;           // registered, it drives 2048 enables
   logic         waiting;         // hit in a cycle without new samples
   logic         capturing;
+  logic         captured;
   logic [4:0]   taken;
   logic [3:0]   align_left;
   logic         acked;
@@ -35,15 +44,20 @@ module pilot_buf (
   logic         take;
   logic [4:0]   taken_next;
   logic         last_row;
+  logic         finish;
 
   // CAPTURE
-  assign take = hit ? hit_v : ((waiting | capturing) & v);
+  assign take = v_last & (hit | waiting | capturing);
   assign taken_next = hit ? 5'd1 : taken + 5'd1;
-  assign last_row = taken_next >= rows;
+  assign last_row = taken_next >= rows_last;
+  assign finish = take & last_row;
   assign advance = reading && rd_addr[6:3] != read_row;
 
   always_ff @(posedge clk) begin
-    row_hold <= row;
+    v_last <= v;
+    rows_last <= rows;
+    row_last <= row;
+    row_hold <= row_last;
     if (shift) begin
       buffer[0] <= row_hold;
       for (int r = 1; r < 16; r++) begin
@@ -61,7 +75,7 @@ module pilot_buf (
       waiting <= 1'b0;
       capturing <= 1'b0;
       taken <= 5'd0;
-      capture_done <= 1'b0;
+      captured <= 1'b0;
       align_left <= 4'd0;
       acked <= 1'b0;
       reading <= 1'b0;
@@ -71,7 +85,7 @@ module pilot_buf (
       waiting <= 1'b0;
       capturing <= 1'b0;
       taken <= 5'd0;
-      capture_done <= 1'b0;
+      captured <= 1'b0;
       align_left <= 4'd0;
       acked <= 1'b0;
       reading <= 1'b0;
@@ -79,7 +93,7 @@ module pilot_buf (
       shift <= take | advance | (align_left != 4'd0);
 
       if (hit) begin
-        waiting <= !hit_v;
+        waiting <= !v_last;
       end else if (take) begin
         waiting <= 1'b0;
       end
@@ -92,14 +106,14 @@ module pilot_buf (
         taken <= 5'd0;
       end
 
-      if (take && last_row) begin
-        capture_done <= 1'b1;
+      if (finish) begin
+        captured <= 1'b1;
       end else if (done_ack || hit) begin
-        capture_done <= 1'b0;
+        captured <= 1'b0;
       end
 
-      if (take && last_row) begin
-        align_left <= 4'(5'd16 - rows);
+      if (finish) begin
+        align_left <= 4'(5'd16 - rows_last);
       end else if (align_left != 4'd0) begin
         align_left <= align_left - 4'd1;
       end
@@ -125,6 +139,7 @@ module pilot_buf (
   end
 
   assign capture_busy = waiting | capturing;
+  assign capture_done = captured | finish;
 
   // SAMPLE READ
   assign rd_data = buffer[15][16 * rd_addr[2:0] +: 16];

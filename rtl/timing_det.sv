@@ -156,7 +156,6 @@ module timing_det (
       frm_est_valid_o <= 1'b0;
       frm_est_o <= 8'd0;
       corr_req <= 1'b0;
-      corr_val <= 24'd0;
     end else begin
       frm_est_valid_o <= 1'b0;
       corr_req <= 1'b0;
@@ -177,7 +176,6 @@ module timing_det (
           frm_est_valid_o <= 1'b1;
           frm_est_o <= {estimate[6], estimate};
           corr_req <= 1'b1;
-          corr_val <= product[23:0];
         end
       end
     end
@@ -513,6 +511,17 @@ module timing_det (
   assign shifting = running && ((count >= 9'd1 && count <= 9'd16) || (rel >= SCALE_FIRST && rel <= SCALE_LAST));
   assign error = angle + 18'h10400 - {1'b0, step} - 18'(product[19:2]);
   assign rounded = 7'(error >> 11);
+
+  // corr_val takes the product at the edge that completes it, a clk_div4
+  // cycle ahead of corr_req, so that the phase controller can add it to its
+  // steps before the cycle that applies it. It holds until the next estimate.
+  always_ff @(posedge clk_div4) begin
+    if (!rst_n) begin
+      corr_val <= 24'd0;
+    end else if (running && rel == SCALE_LAST) begin
+      corr_val <= partial[24:1];
+    end
+  end
 
   always_ff @(posedge clk_div4) begin
     if (first) begin
