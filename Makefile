@@ -54,11 +54,13 @@ LANE_PLACE_KEY := $(call key,$(LANE_FLOORPLAN_KEY) $(call hash,$(LANE_PLACE_INPU
 LANE_ROUTE_CONFIG := flow/deveron_lane/route.mk
 route_settings = $(shell sed -n '/^\# $(1)$$/,/^\# [A-Z ]*$$/p' $(LANE_ROUTE_CONFIG) | sha256sum | cut -c1-16)
 
-LANE_CTS_INPUTS := flow/deveron_lane/tree.tcl flow/deveron_lane/clock.tcl flow/lib/report.tcl
+LANE_CTS_INPUTS := flow/deveron_lane/tree.tcl flow/deveron_lane/clock.tcl \
+  flow/deveron_lane/window_hold.tcl flow/lib/report.tcl
 LANE_CTS_KEY := $(call key,$(LANE_PLACE_KEY) $(call hash,$(LANE_CTS_INPUTS)) \
   $(call route_settings,CLOCK TREE))
 
-LANE_GRT_INPUTS := flow/deveron_lane/routed.tcl flow/lib/report.tcl
+LANE_GRT_INPUTS := flow/deveron_lane/routed.tcl flow/deveron_lane/window_hold.tcl \
+  flow/lib/report.tcl
 LANE_GRT_KEY := $(call key,$(LANE_CTS_KEY) $(call hash,$(LANE_GRT_INPUTS)) \
   $(call route_settings,GLOBAL ROUTE))
 
@@ -136,6 +138,10 @@ $(LANE_STAMPS)/final.$(LANE_FINAL_KEY): | $(LANE_STAMPS)/route.$(LANE_ROUTE_KEY)
 	$(LANE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
+lane-image: lane-final
+	klayout -zz -r scripts/lane_image.py -rd gds=$(LANE_RESULTS)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=runs/lane_routed.png
+
 # Each corner's view is written in a session with that corner alone.
 $(LANE_STAMPS)/abstract.$(LANE_ABSTRACT_KEY): | $(LANE_STAMPS)/final.$(LANE_FINAL_KEY)
 	rm -f $(LANE_STAMPS)/abstract.*
@@ -180,7 +186,11 @@ ci-function-top:
 ci-early-lane: lane-place
 	signoff run signoff/deveron_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/lane_early
 
-ci-early-top: top-synth
+# The top is synthesized against views of the placed lane, so that the lane
+# stands as a Liberty cell rather than as a black box made from its RTL.
+ci-early-top: lane-place
+	$(MAKE) --no-print-directory top-lane-views
+	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/deveron_tr.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top_early
 
 # OWN SIMULATIONS

@@ -1,5 +1,9 @@
 source $::env(PROJECT_ROOT)/flow/lib/report.tcl
 
+# The stage reads the constraints as written by the last, which leave out
+# signoff's procedures for the clock arrival.
+source /opt/signoff/sdc.tcl
+
 # The stock report reads the extracted parasitics once, for the first
 # corner. Each corner gets them here, as in sign-off.
 foreach corner $::env(CORNERS) {

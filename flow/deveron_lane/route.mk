@@ -1,12 +1,12 @@
 # CLOCK TREE
-# RVT buffers, sized with the tree's wires estimated on M5 (tree.tcl).
-# Timing is repaired once the constraints are read again on the built tree
-# (clock.tcl).
+# RVT buffers, sized with the tree's wires estimated on M5 (tree.tcl). The
+# hook after the tree (clock.tcl) sets the two clocks' arrivals, reads the
+# constraints again and repairs timing.
 export PRE_CTS_TCL = $(LANE_FLOW_DIR)/tree.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/routed.tcl
