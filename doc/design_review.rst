@@ -205,5 +205,6 @@ this table; one marked "planned" does not exist yet.
        coefficient read carries its bank bit, and the commit drops any
        estimate under way.
      - ``+test=bank_swap``, the model's cases with the settings committed
-       ahead of the stream, and a directed check that a ratio write without
-       a commit changes nothing. All planned.
+       ahead of the stream, and a directed check in ``+test=bank_swap`` that
+       a ratio written in halves without a commit changes no symbol. Passes;
+       the check fails on a design that commits at the second half.
