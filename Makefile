@@ -25,7 +25,8 @@ LANE_WORK := $(CURDIR)/build/deveron_lane
 LANE_RESULTS := $(LANE_WORK)/results/asap7/deveron_lane/base
 LANE_STAMPS := $(LANE_WORK)/stamps
 
-LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stages of one ORFS call run in order, even when make ci runs with -j.
+LANE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 

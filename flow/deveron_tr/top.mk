@@ -9,7 +9,7 @@ TOP_OUT     ?= $(CURDIR)/build/topflow
 TOP_CORES := 6
 TOP_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
@@ -24,7 +24,7 @@ top-lane-views:
 	for corner in slow fast; do \
 	  LANE_ODB=$(TOP_LANE_ODB) LANE_SDC=$(CURDIR)/constraints/deveron_lane.func.sdc \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(TOP_OUT)/lane_views \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(CURDIR)/flow/deveron_lane/config.mk WORK_HOME=$(TOP_OUT)/lane_views_run \
 	    NUM_CORES=$(TOP_CORES) run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/lane_views.tcl \
 	    RUN_LOG_NAME_STEM=lane_views_$$corner; \
@@ -64,6 +64,7 @@ top-check:
 top-report:
 	mkdir -p $(TOP_OUT)
 	REPORT_ODB=$(TOP_RESULTS)/3_3_place_gp.odb REPORT_DIR=$(TOP_OUT) \
+	  REPORT_SDC=$(CURDIR)/constraints/deveron_tr.func.sdc \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/report.tcl RUN_LOG_NAME_STEM=report
 
 top-image:
