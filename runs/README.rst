@@ -70,7 +70,18 @@ estimate and there is no DRC count yet. Cells are counted without taps.
      -
      - 18,202
      - 2,742
+   * - top-1
+     - 3_3, top with lane views
+     - -808
+     - not recorded
+     - not run
+     - 201,000 (trial route)
+     -
+     - 33,217 own
+     - 4,359 own
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
-scan enable budget, supplies and pins) and ``lane-5.rst`` (timing at global
-placement and the floorplan).
+scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
+placement and the floorplan), ``top-1.rst`` (the first placed top),
+``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
+four-state reset and scan shift simulations).
