@@ -70,6 +70,15 @@ estimate and there is no DRC count yet. Cells are counted without taps.
      -
      - 18,202
      - 2,742
+   * - lane-6
+     - GDS; sign-off run made
+     - 17.4
+     - 0
+     - -5.3 (FF)
+     - 0
+     - 0
+     - see lane-6.rst
+     - see lane-6.rst
    * - top-1
      - 3_3, top with lane views
      - -808
@@ -82,6 +91,7 @@ estimate and there is no DRC count yet. Cells are counted without taps.
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
-placement and the floorplan), ``top-1.rst`` (the first placed top),
+placement and the floorplan), ``lane-6.rst`` (the lane from placement to
+GDS), ``top-1.rst`` (the first placed top),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).

@@ -88,7 +88,7 @@ if {[mean_arrival clk window_q* slow] < [mean_clock_arrival clk slow] - 30.0} {
   set head [lindex [delay_chain $clk_net] 0]
   set head_location [lmap value [$head getLocation] {expr {double($value) / $dbu}}]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[output_net $head] getName] \
-    -location $head_location -buffer_name window_delay -net_name window_delay
+    -location $head_location -buffer_name window_delay -net_name window_delayed
   estimate_parasitics -placement
 }
 puts "window registers: $removed delay buffers taken out, [format %.1f [mean_arrival clk window_q* slow]] ps\
@@ -105,7 +105,7 @@ set clk_mean [mean_clock_arrival clk slow]
 set chain 0
 while {[mean_clock_arrival clk_div2 slow] < $clk_mean - 12.0} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net clk_div2 -location $root_location \
-    -buffer_name clk_div2_delay_$chain -net_name clk_div2_delay_$chain
+    -buffer_name clk_div2_delay_$chain -net_name clk_div2_delayed_$chain
   estimate_parasitics -placement
   incr chain
   if {$chain > 20} {

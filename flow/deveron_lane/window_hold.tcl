@@ -41,7 +41,7 @@ proc window_hold {estimate hold_floor setup_floor} {
     set cell [window_cell $pin]
     if {$cell eq "" && [hold_slack $pin] < $hold_floor} {
       set cell [get_full_name [insert_buffer -buffer_cell [lindex $::window_cells 0] \
-        -load_pins $pin -buffer_name window_hold -net_name window_hold]]
+        -load_pins $pin -buffer_name window_hold -net_name window_held]]
     }
     if {$cell ne ""} {
       lappend cells $pin $cell
