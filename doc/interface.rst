@@ -362,8 +362,8 @@ symbol is on the symbol port. It is at most 16 cycles, and 17 for a symbol
 whose last sample is a cycle older (offset 0 after a correction back, or offset
 8 in a cycle without new samples). The specification's limit is 18. A divider
 stretch holds the output clocks for up to three ``clk`` cycles, and symbols
-that wait through it are delivered up to three cycles later; the limit applies
-outside a realignment.
+that wait through it are delivered up to three cycles later, which can exceed
+the limit during a realignment.
 
 .. list-table::
    :header-rows: 1
