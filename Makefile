@@ -67,7 +67,8 @@ LANE_GRT_KEY := $(call key,$(LANE_CTS_KEY) $(call hash,$(LANE_GRT_INPUTS)) \
 
 LANE_ROUTE_KEY := $(call key,$(LANE_GRT_KEY) $(call route_settings,DETAILED ROUTE))
 
-LANE_FINAL_INPUTS := flow/deveron_lane/final.tcl flow/lib/report.tcl
+LANE_FINAL_INPUTS := flow/deveron_lane/eco.tcl flow/deveron_lane/window_hold.tcl \
+  flow/deveron_lane/final.tcl flow/lib/report.tcl
 LANE_FINAL_KEY := $(call key,$(LANE_ROUTE_KEY) $(call hash,$(LANE_FINAL_INPUTS)) \
   $(call route_settings,FINISH))
 
@@ -134,14 +135,21 @@ $(LANE_STAMPS)/route.$(LANE_ROUTE_KEY): | $(LANE_STAMPS)/grt.$(LANE_GRT_KEY)
 	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The ECO steps start from a fresh copy of the routed database, extract it,
+# and swap cell flavours only where an input's slack is under 3 ps: first in
+# function, with the flow's constraints, then in shift.
 $(LANE_STAMPS)/final.$(LANE_FINAL_KEY): | $(LANE_STAMPS)/route.$(LANE_ROUTE_KEY)
 	rm -f $(LANE_STAMPS)/final.*
+	$(LANE_ORFS) do-5_route do-5_route.sdc
+	for mode in extract func shift; do \
+	  ECO_MODE=$$mode ECO_SDC=$(CURDIR)/constraints/deveron_lane.$$([ $$mode = shift ] && echo shift || echo flow).sdc \
+	  ECO_FLOOR=3 $(call LANE_RUN,flow/deveron_lane/eco.tcl,5_4_eco_$$mode); \
+	done
 	$(LANE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
 lane-image: lane-final
-	klayout -zz -r scripts/lane_image.py -rd gds=$(LANE_RESULTS)/6_final.gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=runs/lane_routed.png
+	klayout -zz -r scripts/lane_image.py -rd gds=$(LANE_RESULTS)/6_final.gds -rd out=runs/lane_routed.png
 
 # Each corner's view is written in a session with that corner alone.
 $(LANE_STAMPS)/abstract.$(LANE_ABSTRACT_KEY): | $(LANE_STAMPS)/final.$(LANE_FINAL_KEY)

@@ -138,8 +138,8 @@ After routing, the tree came out 9% faster than the global-route estimate
       2.8  187.5   library hold time
                     -5.3   slack (VIOLATED)
 
-Their setup at SS was then 32 ps or more. ``routed.tcl`` now sizes the delay
-cells at global route for 8 ps of hold and lets setup fall to -5 ps there.
+Their setup at SS was then 32 ps or more, so the next run sized the delay
+cells at global route for more hold than setup (``lane-8.rst``).
 
 Names
 -----

@@ -1,29 +1,37 @@
-# klayout -zz -r scripts/lane_image.py -rd gds=FILE.gds -rd lyp=FILE.lyp -rd out=FILE.png
+# klayout -zz -r scripts/lane_image.py -rd gds=FILE.gds -rd out=FILE.png
 import pya
 
-WIDTH = 640
+WIDTH = 480
+
+# GDS layer of each routing metal from M3 up, drawn bottom up in solid
+# colours, so that the upper layers' wires and the grid's straps stand out.
+# M2 and below would cover the die at this scale.
+METALS = [
+    ("M3", 30, 0xf4a582),
+    ("M4", 40, 0x4daf4a),
+    ("M5", 50, 0x377eb8),
+    ("M6", 60, 0x984ea3),
+]
 
 view = pya.LayoutView()
-view.load_layout(gds, True)
-view.load_layer_props(lyp)
+view.load_layout(gds, False)
 view.max_hier()
+view.clear_layers()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Only the routing layers and the die are shown: the cells' own layers and
-# the fill would hide the wiring.
-shown = {"M2", "M3", "M4", "M5", "M6", "Die"}
-layer = view.begin_layers()
-while not layer.at_end():
-    props = layer.current()
-    words = props.name.split()
-    props.visible = len(words) > 4 and words[3] in shown and words[4] in ("drawing", "Area")
-    view.set_layer_properties(layer, props)
-    layer.next()
+for name, number, colour in METALS:
+    props = pya.LayerPropertiesNode()
+    props.source = f"{number}/0@1"
+    props.name = name
+    props.fill_color = colour
+    props.frame_color = colour
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
 
-view.zoom_fit()
-box = view.box()
+box = view.active_cellview().cell.dbbox()
+view.zoom_box(box)
 height = int(WIDTH * box.height() / box.width())
 view.save_image(out, WIDTH, height)
 print(f"lane image: {out}, {WIDTH} x {height}")

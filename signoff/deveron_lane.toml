@@ -20,6 +20,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
 
+# CROSSINGS
+# Both come from the top's clk tree: clk_div2 is clk passed by a clock gate on
+# every second cycle, so each of its edges is a clk edge and the two keep a
+# fixed phase.
+[[crossing]]
+scheme = "other"
+from = ["hold_valid_q", "rst_n", "valid_q[7]"]
+to = ["sym_o", "sym_valid_o"]
+reason = "clk_div2 edges are clk edges at a fixed phase; the valid bits and the synchronous reset reach the output register as single-cycle clk paths, timed so in the constraints"
+
+[[crossing]]
+scheme = "other"
+from = ["hold_q", "result_q"]
+to = ["sym_o"]
+reason = "clk_div2 edges are clk edges at a fixed phase; the output register takes the two clk cycles' results as single-cycle clk paths, timed so in the constraints"
+
 # PORTS, from the lane's budgets in constraints/deveron_lane.func.sdc
 [[timing.port]]
 name = "coef_*"

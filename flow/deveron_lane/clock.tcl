@@ -125,14 +125,26 @@ foreach name {clk clk_div2} {
   [$block findNet $name] setNonDefaultRule NULL
 }
 
-# HOLD
-# The repair may use the delay cells too, which the platform bars with the
-# other small cells.
+# WINDOW AND COEFFICIENT INPUTS
 source $::env(PROJECT_ROOT)/flow/deveron_lane/window_hold.tcl
 window_hold {estimate_parasitics -placement} 4.0 10.0
 window_report 4_window
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
+# In function the coefficient words arrive 150 ps after the clock, and in
+# shift mode at the clock edge, like every input. Their registers' hold is
+# checked here on that budget, and the short ones get delay cells too. The
+# constraints are then read again.
+set coef_inputs [get_ports {coef_a_i* coef_b_i*}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 $coef_inputs
+delay_cells [get_pins -of_objects [get_cells g_tap*.u_tap.coef_q*] -filter "name==D"] \
+  {estimate_parasitics -placement} 6.0 10.0
+read_sdc $::env(LANE_SDC)
+estimate_parasitics -placement
+
+# REPAIR
+# The repair may use the RVT delay cells too, which the platform bars with
+# the other small cells.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

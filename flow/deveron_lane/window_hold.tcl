@@ -34,14 +34,19 @@ proc window_cell {pin} {
 }
 
 proc window_hold {estimate hold_floor setup_floor} {
+  delay_cells [window_pins] $estimate $hold_floor $setup_floor
+}
+
+# The same for any register inputs.
+proc delay_cells {pins estimate hold_floor setup_floor} {
   unset_dont_use [get_lib_cells [lmap cell $::window_cells {string cat */ $cell}]]
 
   set cells {}
-  foreach pin [window_pins] {
+  foreach pin $pins {
     set cell [window_cell $pin]
     if {$cell eq "" && [hold_slack $pin] < $hold_floor} {
       set cell [get_full_name [insert_buffer -buffer_cell [lindex $::window_cells 0] \
-        -load_pins $pin -buffer_name window_hold -net_name window_held]]
+        -load_pins $pin -buffer_name hold_delay -net_name hold_delayed]]
     }
     if {$cell ne ""} {
       lappend cells $pin $cell
@@ -91,8 +96,8 @@ proc window_hold {estimate hold_floor setup_floor} {
     remove_buffers {*}$removed
     {*}$estimate
   }
-  puts "window hold: [expr {[llength $cells] / 2 - [llength $removed]}] delay cells,\
-    [llength $removed] taken out for setup"
+  puts "delay cells: [expr {[llength $cells] / 2 - [llength $removed]}] on\
+    [llength $pins] inputs, [llength $removed] taken out for setup"
 }
 
 # The worst slacks of the window and offset inputs, in the log.
