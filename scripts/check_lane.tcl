@@ -7,10 +7,10 @@ set chains 4
 set top_layer M6
 set supply_pin_layer M6
 set pin_sides {
-  south {bcast_i offset_i valid_i clk clk_div2}
+  south {bcast_i offset_i valid_i clk clk_div2 sym_o sym_valid_o bank_i rst_n test_mode
+         scan_en scan_in scan_out}
   west {coef_a_i}
   east {coef_b_i}
-  north {sym_o sym_valid_o bank_i rst_n test_mode scan_en scan_in scan_out}
 }
 set macro_orientations {}          ;# instance pattern, orientation; the lane has none
 

@@ -121,7 +121,11 @@ proc place_lane_pins {} {
   set_io_pin_constraint -region bottom:* -group -order -pin_names [port_names bcast_i]
   set_io_pin_constraint -region bottom:* -pin_names [port_names offset_i valid_i]
 
-  set_io_pin_constraint -region top:* \
+  # Every other pin is on the south edge too. Lane A0 stands mirrored about
+  # the x axis with its south edge in the upper channel and its north edge
+  # against the notch, which is blocked on every layer, so no pin may face
+  # north.
+  set_io_pin_constraint -region bottom:* \
     -pin_names [port_names sym_o sym_valid_o bank_i rst_n test_mode scan_en scan_in scan_out]
 }
 
