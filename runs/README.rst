@@ -6,6 +6,18 @@ The lane partition runs through ORFS from its RTL to global placement with
 of the RTL, the constraints, the flow settings and the hook scripts, so a run
 is only repeated when one of them changes. ``make lane-timing`` reports the
 placed lane by path type, and ``make ci`` adds the floorplan and scan check.
+``make lane-final`` takes the lane on through the clock tree, global and
+detailed routing, a last flavour swap on extracted parasitics and the GDS,
+``make lane-abstract`` writes its LEF and Liberty views for the top, and
+``make lane-image`` the picture below.
+
+.. image:: lane_routed.png
+   :width: 300
+   :alt: the routed lane, M3 to M6
+
+For the routed runs, slack and hold cover both modes and all corners with
+extracted parasitics (lane-6 from the flow's final report, the later runs
+from sign-off), and DRC is the detailed router's count.
 
 Slack is setup slack at the slow corner (SS, 100 C, 0.63 V) with ideal clocks,
 the 5% derates, clock uncertainty and the lane's port budgets. Hold is the
@@ -71,14 +83,41 @@ estimate and there is no DRC count yet. Cells are counted without taps.
      - 18,202
      - 2,742
    * - lane-6
-     - GDS; sign-off run made
+     - GDS; drc, lvs and routing passed
      - 17.4
      - 0
      - -5.3 (FF)
      - 0
      - 0
-     - see lane-6.rst
-     - see lane-6.rst
+     - not recorded
+     - 2,884
+   * - lane-7
+     - GDS; sign-off failed slack, crossings, record
+     - 17.3
+     - 0
+     - -15.0 (shift)
+     - 0
+     - 0
+     - not recorded
+     - 2,887
+   * - lane-8
+     - GDS and views; sign-off passed
+     - 1.2
+     - 0
+     - 3.4
+     - 0
+     - 0
+     - 19,920
+     - 2,898
+   * - lane-9
+     - GDS and views; sign-off passed, pins on the south edge
+     - 8.5
+     - 0
+     - 1.8
+     - 0
+     - 0
+     - 18,550 at synthesis
+     - 2,895
    * - top-1
      - 3_3, top with lane views
      - -808
@@ -88,10 +127,31 @@ estimate and there is no DRC count yet. Cells are counted without taps.
      -
      - 33,217 own
      - 4,359 own
+   * - top-2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 35,596 own
+     - 4,741 own
+   * - top-3
+     - 3_3, scan, hub in a region
+     - -1,626 (loop -54)
+     - -642,329
+     - -24
+     - 295,000 (trial route)
+     -
+     - 41,796 own
+     - 6,581 own
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
 placement and the floorplan), ``lane-6.rst`` (the lane from placement to
-GDS), ``top-1.rst`` (the first placed top),
+GDS), ``lane-8.rst`` (lane-7's sign-off misses and the signed-off lane),
+``lane-9.rst`` (the lane with its pins on the south edge), ``top-1.rst`` (the first placed top), ``top-2.rst`` (the top's
+synthesis settings), ``top-3.rst`` (the top with scan, regions and new
+constraints),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
