@@ -220,3 +220,31 @@ scan-shift: lane-place
 	if scripts/scan_shift_sim.sh --damage enable --balanced 0:3 $(LANE_RESULTS)/3_3_place_gp.odb; then \
 	  echo "scan_shift_sim passed a lane with a scan enable tied low"; exit 1; fi
 	@echo "scan_shift_sim failed the damaged lane, as it must"
+
+# FLAT TIMING
+# The top and its eight lanes timed flat from sign-off's final netlists and
+# parasitics of both levels. FLAT_LEVEL=lane times the lane alone, and
+# FLAT_OPTIONS takes other inputs (scripts/flat_timing.sh --help).
+FLAT_LEVEL ?= tr
+FLAT_OPTIONS ?=
+FLAT_DAMAGED := $(if $(filter tr,$(FLAT_LEVEL)),u_lane0/)sym_o
+
+.PHONY: flat-timing flat-timing-fails clock-pairs
+
+flat-timing:
+	scripts/flat_timing.sh --level $(FLAT_LEVEL) $(FLAT_OPTIONS)
+
+# The check must fail when the clock of one lane's output registers comes
+# 150 ps late, which takes their crossing from clk past the skew limit.
+flat-timing-fails:
+	if scripts/flat_timing.sh --level $(FLAT_LEVEL) $(FLAT_OPTIONS) --modes func --corners SS \
+	    --out build/flat/damaged_$(FLAT_LEVEL) --delay '$(FLAT_DAMAGED)*/CLK=150'; then \
+	  echo "flat timing passed a lane with a delayed clock"; exit 1; fi
+	grep '^MISS skew clk -> clk_div2: ' build/flat/damaged_$(FLAT_LEVEL)/func_SS.rpt \
+	  | grep -qF ' to $(FLAT_DAMAGED)'
+	@echo "flat timing failed the lane with a delayed clock, as it must"
+
+# The table is made from the reports of make flat-timing, which fails while a
+# limit is missed.
+clock-pairs:
+	python3 scripts/clock_pairs.py build/flat/tr --out doc/clock_pairs.rst
