@@ -6,7 +6,15 @@ source $::env(PROJECT_ROOT)/constraints/deveron_tr.func.sdc
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
-# The clk branch's gate has its enable tied high, and OpenSTA passes no clock
-# edge through an ICG whose enable is held at 1. Its enable is declared
-# unknown here, so that every clk register is clocked in the flow.
-set_logic_dc [get_pins u_clk.u_gate_clk.u_icg/ENA]
+# With test mode free, the ring clock mux passes clk as well as ring_clk, and
+# the ring ports would be timed against clk. clk is stopped at the mux output,
+# so that the ring registers keep ring_clk alone, as in every mode but shift.
+set ring_clock_mux [get_pins -of_objects [get_nets ring_clk_g] -filter "direction == output"]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk] $ring_clock_mux
+
+# test_mode and scan_en are held steady in every mode, so their own paths are
+# only bounded, to the shift period, with no hold check. Timed as clk inputs
+# they reach every scan flop in one clk cycle, and ask for repairs that no
+# mode needs. The scan data paths that they select stay timed.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+set_false_path -hold -from [get_ports {test_mode scan_en}]

@@ -97,10 +97,21 @@ set_input_delay {*}$clk_outside -max 0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {test_mode scan_en}]
 
 # RESETS
-# Both resets assert asynchronously and are released through synchronizers,
-# so they are bounded to one clk period from the pin, with no hold check.
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Both resets assert asynchronously and are released through a synchronizer
+# in their own clock. The ports get a zero delay against that clock, and the
+# exceptions below bound them.
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+
+# rst_n reaches the reset pins of the clk synchronizer: bounded to one clk
+# period from the pin, with no hold check.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ring_rst_n reaches the ring synchronizer's reset pins: bounded to one clk
+# period from the pin, with no hold check.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
 
 # RING CROSSING
 # Address and data stand still while a toggle crosses through two flops, in

@@ -254,6 +254,7 @@ def trace(design, in_port, out_port, chain):
     flops = []
     forks = []
     inverters = 0
+    own = True
     seen = set()
     module, net, stack = design.top, "%s[%d]" % (in_port, chain), []
     end = "no net"
@@ -277,20 +278,29 @@ def trace(design, in_port, out_port, chain):
             break
         seen.add(name)
         flops.append(name)
+        own = own and not stack
         inverters += inversions
         net = instance["nets"].get("QN")
         if net is None:
             end = "no QN net at %s" % name
             break
-    return {"chain": chain, "flops": flops, "end": end, "forks": forks, "inverters": inverters}
+    return {"chain": chain, "flops": flops, "end": end, "forks": forks, "inverters": inverters, "own": own}
 
 
 # DAMAGE
-# Bad inputs for the check itself, made on the text of the design's netlist.
-# The enable damage leaves the trace intact, so only the simulation sees it.
+# Bad inputs for the check itself, made on the text of the design's netlist,
+# in the first three chains of over 200 flops that lie wholly in it: the
+# lane's 0 to 2, the top's 32 to 34. The enable damage leaves the trace
+# intact, so only the simulation sees it.
 def damage(path, kind, design, in_port):
     text = open(path).read()
-    chains = [trace(design, in_port, None, chain)["flops"] for chain in range(3)]
+    width = port_width(design.modules[design.top]["ports"][in_port])
+    traces = [trace(design, in_port, None, chain) for chain in range(width)]
+    own = [chain for chain in traces if chain["own"] and len(chain["flops"]) > 200][:3]
+    if len(own) < 3:
+        raise SystemExit("scan_shift_sim: fewer than three chains of the design's own flops to damage")
+    numbers = [chain["chain"] for chain in own]
+    chains = [chain["flops"] for chain in own]
 
     def pattern(victim, pin):
         return re.compile(r"(\s%s\s*\([^;]*?\.%s\()([^)]*)(\))" % (re.escape(escape(victim)), pin), re.S)
@@ -307,17 +317,18 @@ def damage(path, kind, design, in_port):
     if kind == "cut":
         victim = chains[0][len(chains[0]) // 2]
         set_pin(victim, "SI", "1'b0")
-        note = "SI of %s (chain 0, flop %d) tied low" % (victim, len(chains[0]) // 2 + 1)
+        note = "SI of %s (chain %d, flop %d) tied low" % (victim, numbers[0], len(chains[0]) // 2 + 1)
     elif kind == "swap":
         first, second = chains[0][10], chains[1][200]
         first_net, second_net = pin_net(first, "SI"), pin_net(second, "SI")
         set_pin(first, "SI", second_net)
         set_pin(second, "SI", first_net)
-        note = "SI nets of %s (chain 0, flop 11) and %s (chain 1, flop 201) swapped" % (first, second)
+        note = "SI nets of %s (chain %d, flop 11) and %s (chain %d, flop 201) swapped" % (
+            first, numbers[0], second, numbers[1])
     else:
         victim = chains[2][len(chains[2]) // 2]
         set_pin(victim, "SE", "1'b0")
-        note = "SE of %s (chain 2, flop %d) tied low" % (victim, len(chains[2]) // 2 + 1)
+        note = "SE of %s (chain %d, flop %d) tied low" % (victim, numbers[2], len(chains[2]) // 2 + 1)
     open(path, "w").write(text)
     return note
 

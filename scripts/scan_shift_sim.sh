@@ -28,7 +28,7 @@ for odb in "$@"; do
 done
 
 # NETLISTS
-scratch=$root/build/ownsims/scan_shift
+scratch=${SCAN_SHIFT_DIR:-$root/build/ownsims/scan_shift}
 pending=$scratch/pending.$$
 mkdir -p "$pending"
 index=0
@@ -50,8 +50,8 @@ mv "$pending" "$work"
 netlists=("$work"/netlist_*.v)
 
 # CELL MODELS
-# The kit has RVT models only. The LVT cells are the same functions under
-# another suffix. Flop and latch outputs get 10 ps, so that a flop behind a
+# The kit has RVT models only. The LVT and SLVT cells are the same functions
+# under other suffixes. Flop and latch outputs get 10 ps, so that a flop behind a
 # clock gate never takes the new value of a flop on the ungated clock.
 cells=$work/cells
 mkdir -p "$cells"
@@ -59,8 +59,11 @@ for file in "$flow_home"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v; 
   name=$(basename "$file")
   sed -e 's/^\(\s*buf\) (\(QN\?\), \(int_fwire_IQN\?\));/\1 #0.01 (\2, \3);/' "$file" > "$cells/$name"
   sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$cells/$name" > "$cells/${name/_RVT_/_LVT_}"
+  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$cells/$name" > "$cells/${name/_RVT_/_SLVT_}"
 done
 cp "$flow_home/platforms/asap7/verilog/stdcell/empty.v" "$cells/empty.v"
+sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$cells/empty.v" > "$cells/empty_LVT.v"
+sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$cells/empty.v" > "$cells/empty_SLVT.v"
 sed -e '/^ *specify/,/^ *endspecify/d' -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' \
   "$flow_home/platforms/asap7/verilog/fakeram_256x128.v" > "$cells/fakeram_256x128.v"
 if ! grep -q '#0.01 (QN, int_fwire_IQN)' "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"; then
@@ -83,7 +86,15 @@ if ! iverilog -g2012 -s scan_shift_tb -I "$work" -o "$work/scan_shift.vvp" \
 fi
 simulated=0
 vvp -n "$work/scan_shift.vvp" > "$work/run.log" 2>&1 || simulated=$?
-grep -v '^FATAL\|^ *Time:' "$work/run.log" || true
+
+# The macro model warns at each access while its write enable or address is
+# unknown, hundreds of times a macro in a shift run, so only the count is
+# shown.
+grep -v '^FATAL\|^ *Time:\|^warning: .* in fakeram_256x128$' "$work/run.log" || true
+macro_warnings=$(grep -c '^warning: .* in fakeram_256x128$' "$work/run.log" || true)
+if [ "$macro_warnings" -gt 0 ]; then
+  echo "scan_shift: $macro_warnings warnings of the macro model, in $work/run.log"
+fi
 
 if [ $status -ne 0 ] && grep -q '^PASS scan_shift' "$work/run.log"; then
   echo "FAIL scan_shift: the chains shift, but the trace above found faults"

@@ -43,24 +43,49 @@ export SYNTH_BLACKBOXES = deveron_lane
 
 # CORNERS
 # The macros' and the lane's views are in both corners' lists.
+#
+# The clock gate's falling arc has a condition on ENA and SE, and with either
+# held at 1 OpenSTA drops the rising arc too. Nothing behind the clk branch's
+# gate (enable tied to 1) would be timed, nor anything behind a gate in test
+# mode. The timing sessions read copies of the RVT sequential library without
+# that condition, the same mend that signoff makes to its own copy.
+GATE_LIB_DIR = $(PROJECT_ROOT)/build/topflow/libs
+mended = $(if $(wildcard $(GATE_LIB_DIR)/$(notdir $(1))),,$(shell mkdir -p $(GATE_LIB_DIR) && \
+  perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $(1) \
+  > $(GATE_LIB_DIR)/$(notdir $(1)).$$$$ && mv $(GATE_LIB_DIR)/$(notdir $(1)).$$$$ $(GATE_LIB_DIR)/$(notdir $(1))))$(GATE_LIB_DIR)/$(notdir $(1))
+gate_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_RVT_,$(lib)),$(call mended,$(lib)),$(lib)))
+
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIB) $(LANE_SLOW_LIB)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIB) $(LANE_FAST_LIB)
-export ASAP7_USE_VT = RVT LVT
+export SLOW_LIB_FILES = $(call gate_libs,$(WC_NLDM_LIB_FILES)) $(RAM_LIB) $(LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(call gate_libs,$(BC_NLDM_LIB_FILES)) $(RAM_LIB) $(LANE_FAST_LIB)
+
+# The first flavour gives the flops, clock gates and clock buffers. SLVT is
+# what meets the position loop; about a fifth of the synthesized cells are
+# SLVT, under the 35% allowed.
+export ASAP7_USE_VT = RVT LVT SLVT
 
 # SYNTHESIS
 # The broadcast and coefficient banks keep their own level (keep_hierarchy in
 # the RTL), so that their copies are not merged.
+#
+# ABC knows no clocks: it maps a module against the longest path in it. Flat,
+# the detector's clk_div4 paths and the compactor's clk_div2 paths set that
+# target, and the position loop came out as a ripple carry of 22 levels. The
+# two keep levels of their own (synth.tcl), so that the clk logic is mapped
+# against its own longest path. The area script is the one that maps for
+# delay; the stock adder map and yosys's own ABC pass are left out.
+export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
-export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/lib/synth.tcl
+export SYNTH_SCRIPT = $(TOP_FLOW_DIR)/synth.tcl
+export SYNTH_OWN_LEVELS = timing_det* compactor*
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R ENA:CLK:GCLK
 export CLOCK_GATE_TIE_LOW = SE
 export CLOCK_GATE_MIN_FLOPS = 8
 
-# FLOORPLAN AND SCAN
+# FLOORPLAN
 # The outline comes from the lane's and the macros' sizes (geometry.tcl).
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -72,11 +97,22 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# First stages of sync_cell and reset_sync, where no chain may end.
+# SCAN
+# Plain flops become their scan twins at the floorplan, and the chains are
+# stitched after global placement. No chain may end on a synchronizer's
+# first stage.
+export SCAN_CELLS = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 export SCAN_SYNC_FIRST = *.meta*
 
 # PLACEMENT
+# The hub, the compactor and the detector are placed again in regions after
+# the first global placement (placed.tcl). The placer's timing-driven repair
+# only weighs the nets and is undone (GPL_KEEP_OVERFLOW of 0), and the ports
+# are buffered after placement, so that the held cells are the netlist's own.
+# placed.tcl then buffers the placed netlist.
 export PLACE_DENSITY = 0.60
+export GPL_KEEP_OVERFLOW = 0
+export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placed.tcl
 
 # The routability mode's estimate counts horizontal demand over the lanes,
@@ -84,3 +120,17 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placed.tcl
 # as overflowed and spent eight minutes inflating cells, so it is off; the
 # congestion is judged by a global route instead (report.tcl).
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# CLOCK TREE
+# RVT buffers, sized on M5's resistance. The macros' clock pins are off the
+# tree while it is built (tree.tcl); the hook after it hangs them on the
+# register tree, reads the constraints again and repairs timing (clock.tcl).
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/tree.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl

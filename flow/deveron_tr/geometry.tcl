@@ -15,8 +15,14 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set lane_master [$db findMaster $lane_master_name]
 set ram_master  [$db findMaster $ram_master_name]
+# The placement stages no longer see PLACE_SITE; the rows carry the site.
+if { [info exists ::env(PLACE_SITE)] } {
+  set site_name $::env(PLACE_SITE)
+} else {
+  set site_name [[[lindex [$block getRows] 0] getSite] getName]
+}
 foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
+  set site [$lib findSite $site_name]
   if { $site != "NULL" } {
     break
   }
@@ -40,7 +46,8 @@ proc rows_up { length row_h } {
   return [expr { (($length + $row_h - 1) / $row_h) * $row_h }]
 }
 set spine   [rows_up [expr { round($spine_um * $dbu) }] $row_h]
-set channel [rows_up [expr { round($channel_um * $dbu) }] $row_h]
+# The channels are at most their width, so they round down.
+set channel [expr { (round($channel_um * $dbu) / $row_h) * $row_h }]
 set north   [rows_up [expr { round($north_um * $dbu) }] $row_h]
 set band    [rows_up [expr { max($lane_h, $ram_h) }] $row_h]
 

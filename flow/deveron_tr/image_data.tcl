@@ -15,6 +15,13 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   box_line $out blockage - - [$blockage getBBox]
 }
+# The notch has no placement blockage (floorplan.tcl); its M1 obstruction
+# stands for it.
+foreach obstruction [$block getObstructions] {
+  if { [[$obstruction getBBox] getTechLayer] != "NULL" && [[[$obstruction getBBox] getTechLayer] getName] == "M1" } {
+    box_line $out blockage - - [$obstruction getBBox]
+  }
+}
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] in {POWER GROUND} } {
     continue

@@ -1,2 +1,52 @@
+# UNITS IN REGIONS
+# The placer loses its way with regions and a top level both to place: the
+# top level diverged once the regions had converged. So the whole top is
+# placed first without regions, and the hub, the compactor and the detector
+# with the pilot buffer and the ring node are then placed again, each in its
+# region (regions.tcl), with every other cell held where it stands. The
+# regions then go: the legalizer keeps every other cell out of a region's
+# box, and the spine outside the boxes cannot take the broadcast banks.
+source [file join [file dirname [info script]] regions.tcl]
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst getGroup] == "NULL" && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+global_placement -density [place_density_with_lb_addon] -timing_driven -keep_resize_below_overflow 0
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# SCAN
+# Chains 32 to 39 take the clk registers, chain 40 the ring node's.
+estimate_parasitics -placement
+source [file join [file dirname [info script]] scan.tcl]
+top_scan_stitch {32 33 34 35 36 37 38 39} 40 ring_clk_g scan_in scan_out $::env(SCAN_SYNC_FIRST)
+
+# REPAIR
+# The ports are buffered after placement, and the parasitics are estimated
+# again after each change of the netlist.
+estimate_parasitics -placement
+buffer_ports
+estimate_parasitics -placement
+repair_design_helper
+
+# TIMING
+# The synchronous reset and the load enables reach thousands of registers in
+# one clk cycle. The design repair strings their buffers in chains of twenty
+# and more, which only the timing repair rebuilds as trees. Gate cloning
+# copied the divider's clk_div4 gate, whose copy then drove registers with no
+# generated clock (run top-6).
+repair_timing_helper -setup -skip_gate_cloning
+estimate_parasitics -placement
+
 # Port buffers and repair cells added since the grid get their supplies.
 global_connect

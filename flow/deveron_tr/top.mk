@@ -13,7 +13,8 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-replace top-check top-report top-image
+.PHONY: top-lane-views top-synth top-floorplan top-place top-replace top-check top-report top-image \
+  top-cts top-grt top-route top-final top-views
 
 # LANE VIEWS
 # Written from the lane flow's latest database until its own abstract exists.
@@ -41,6 +42,29 @@ top-floorplan:
 
 top-place:
 	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
+
+top-cts:
+	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
+
+top-grt:
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route:
+	$(TOP_ORFS) $(TOP_RESULTS)/5_route.odb
+
+top-final:
+	$(TOP_ORFS) $(TOP_RESULTS)/6_final.odb
+
+# HAND-OFF VIEWS
+# GDS, netlist, SPEF and SDC are the flow's own results. Each corner's
+# Liberty is written in a session with that corner alone, from the functional
+# constraints.
+top-views: top-final
+	for corner in slow fast; do \
+	  VIEW_SDC=$(CURDIR)/constraints/deveron_tr.func.sdc \
+	  $(TOP_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/abstract.tcl \
+	    RUN_LOG_NAME_STEM=7_abstract_$$corner; \
+	done
 
 # ORFS follows the netlist's and the views' dates, not the hooks': after a
 # change to a script here, the floorplan and placement are made again.
@@ -73,3 +97,40 @@ top-image:
 	  openroad -no_init -no_splash -exit flow/deveron_tr/image_data.tcl
 	klayout -zz -r flow/deveron_tr/image.py -rd data=$(TOP_OUT)/deveron_tr_gp.tsv \
 	  -rd out=$(TOP_OUT)/deveron_tr_gp.png
+
+# TARGET CHECKS
+# The plan's floorplan and scan targets on the placed top, in a work folder
+# of their own, so that a check never writes into a running flow's logs.
+TOP_CHECK_WORK ?= $(CURDIR)/build/topcheck
+TOP_CHECK_ODB ?= $(TOP_RESULTS)/3_3_place_gp.odb
+TOP_CHECK_LOGS = $(TOP_CHECK_WORK)/logs/asap7/deveron_tr/base
+TOP_CHECK_RUN = $(TOP_ORFS) WORK_HOME=$(TOP_CHECK_WORK) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/$(1) \
+  RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: top-floorplan-check top-floorplan-check-fails top-scan-shift
+
+top-floorplan-check:
+	CHECK_ODB=$(TOP_CHECK_ODB) $(call TOP_CHECK_RUN,scripts/check_top.tcl,check_top)
+
+# The check must fail on a top with a bank A macro turned R0 and chain 32
+# cut, and name both.
+top-floorplan-check-fails:
+	CHECK_ODB=$(TOP_CHECK_ODB) DAMAGED_ODB=$(TOP_CHECK_WORK)/damaged.odb \
+	  $(call TOP_CHECK_RUN,scripts/damage_top.tcl,damage_top)
+	if CHECK_ODB=$(TOP_CHECK_WORK)/damaged.odb $(call TOP_CHECK_RUN,scripts/check_top.tcl,check_damaged); then \
+	  echo "check_top passed a damaged top"; exit 1; fi
+	grep -q '^MISS  orientations .*u_coef0/u_ram_a.u_macro R0, expected MY' $(TOP_CHECK_LOGS)/check_damaged.log
+	grep -q '^MISS  chain 32: 1 flops, ' $(TOP_CHECK_LOGS)/check_damaged.log
+	@echo "check_top failed the damaged top, as it must"
+
+# Shift through every chain of the placed top, the lanes' chains through the
+# netlist of the lane database that the top's lane views were made from.
+TOP_LANE_BASE = $(CURDIR)/build/deveron_lane/results/asap7/deveron_lane/base
+TOP_SCAN_LANE_ODB ?= $(if $(wildcard $(TOP_LANE_BASE)/deveron_lane.lef),$(TOP_LANE_BASE)/6_final.odb,$(shell \
+  cat $(TOP_OUT)/lane_views/source.txt 2>/dev/null))
+
+top-scan-shift:
+	scripts/scan_shift_sim.sh --balanced 32:39 $(TOP_CHECK_ODB) $(TOP_SCAN_LANE_ODB)
+	if scripts/scan_shift_sim.sh --damage enable --balanced 32:39 $(TOP_CHECK_ODB) $(TOP_SCAN_LANE_ODB); then \
+	  echo "scan_shift_sim passed a top with a scan enable tied low"; exit 1; fi
+	@echo "scan_shift_sim failed the damaged top, as it must"

@@ -1,0 +1,185 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+# UNITS
+# Flat synthesis names a unit's registers, not its gates, so a unit's group
+# takes its registers, the clock gates in front of them and every gate of
+# their fan-in up to the next register, port or macro. The detector and the
+# compactor keep their own level and are taken whole. A gate that two groups
+# reach belongs to the first in the order below. Given to the hub, the pilot
+# buffer's capture logic stands far from both ends of its path into the
+# detector (runs top-5 and top-9, -106 ps), but every other choice tried
+# was worse: given to the north strip, the history's load logic went north
+# too (run top-8, -648 ps), given to the group whose registers are fewer
+# levels away, the phase controller's (run top-10, -219 ps), and left to
+# neither group, it stayed where the first
+# placement put it, and a second placement that moved it with the regions
+# diverged (run top-7).
+proc is_gate { inst } {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] != "CORE" } {
+    return 0
+  }
+  return [expr { ![string match *DFF* [$master getName]] && ![string match SDF* [$master getName]] }]
+}
+
+# Hooks run inside a procedure, so the owners stand in a global.
+proc claim { group inst } {
+  set name [$inst getName]
+  if { [dict exists $::claims $name $group] } {
+    return 0
+  }
+  dict set ::claims $name $group 1
+  return 1
+}
+
+proc fan_in { group seeds } {
+  set todo $seeds
+  for { set next 0 } { $next < [llength $todo] } { incr next } {
+    set inst [lindex $todo $next]
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] == "CLK" } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net == "NULL" } {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if { ![$driver isOutputSignal] } {
+          continue
+        }
+        set cell [$driver getInst]
+        if { [is_gate $cell] && [claim $group $cell] } {
+          lappend todo $cell
+        }
+      }
+    }
+  }
+}
+
+proc unit_group { group patterns } {
+  upvar block block
+  set seeds {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if { [string match $pattern $name] && [claim $group $inst] } {
+        lappend seeds $inst
+        break
+      }
+    }
+  }
+  # Clock gates in front of the group's registers.
+  set gates {}
+  foreach inst $seeds {
+    set clock [$inst findITerm CLK]
+    if { $clock == "NULL" || [$clock getNet] == "NULL" } {
+      continue
+    }
+    foreach driver [[$clock getNet] getITerms] {
+      set cell [$driver getInst]
+      if { [$driver isOutputSignal] && [string match ICG* [[$cell getMaster] getName]] && [claim $group $cell] } {
+        lappend gates $cell
+      }
+    }
+  }
+  set seeds [concat $seeds $gates]
+  fan_in $group $seeds
+}
+
+set ::claims [dict create]
+set order {hub comp north column0}
+unit_group north {u_det/* u_pilot.* u_ring.*}
+unit_group column0 {u_bcast0/*}
+unit_group comp {u_comp/*}
+unit_group hub {u_smp.* u_hist.* u_phase.* u_clk.* u_set.*}
+
+set ::owner [dict create]
+set shared 0
+dict for {name groups} $::claims {
+  foreach group $order {
+    if { [dict exists $groups $group] } {
+      dict set ::owner $name $group
+      break
+    }
+  }
+  if { [dict size $groups] > 1 } {
+    incr shared
+  }
+}
+utl::info FLW 904 "$shared gates reached by two groups go to the first of $order"
+
+set area [dict create hub 0.0 comp 0.0 north 0.0 column0 0.0]
+dict for {name group} $::owner {
+  set master [[$block findInst $name] getMaster]
+  dict set area $group [expr { [dict get $area $group] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+}
+
+# REGIONS
+# The hub and the compactor stand at the two ends of the spine, the hub
+# against the notch's east edge, and the detector and the ring node in the
+# north strip under the framer and ring pins. The pilot buffer joins the
+# detector there: its capture flags and read port are combinational into the
+# detector, and from the spine they missed by 400 ps over 290 um (run top-3),
+# where the buffer's own inputs come registered from the hub. Each box is sized for its cells
+# and their repair at the density below. No box overlaps the notch or a
+# macro row.
+set region_density 0.55
+set growth 1.2
+set spine_bottom $row_h
+set spine_top [expr { $spine - $row_h }]
+set spine_h [expr { $spine_top - $spine_bottom }]
+set north_bottom [expr { $row_y(B) + $band + $row_h }]
+set north_top [expr { $die_h - $row_h }]
+
+proc box_width { area height } {
+  upvar region_density region_density growth growth dbu dbu site_w site_w
+  set width [expr { round($area * $growth / $region_density / ($height / double($dbu)) * $dbu) }]
+  return [expr { (($width + $site_w - 1) / $site_w) * $site_w }]
+}
+
+set north_w [box_width [dict get $area north] [expr { $north_top - $north_bottom }]]
+set north_x0 [expr { max(0, $notch_w - $north_w / 2) }]
+# Column 0's broadcast bank stands in the channel between A0 and B0, whose
+# window pins both face it. Placed by the pull of its inputs, it stood in
+# column 1's lower channel, and its outputs crossed the lanes and the notch,
+# where the top has no horizontal layer (run top-6).
+set column0_bottom [expr { $row_y(A) + $band + $row_h }]
+set column0_top [expr { $row_y(B) - $row_h }]
+array set boxes [list \
+  hub   [list $notch_w $spine_bottom [expr { $notch_w + [box_width [dict get $area hub] $spine_h] }] $spine_top] \
+  comp  [list [expr { $die_w - [box_width [dict get $area comp] $spine_h] }] $spine_bottom $die_w $spine_top] \
+  north [list $north_x0 $north_bottom [expr { min($die_w, $north_x0 + $north_w) }] $north_top] \
+  column0 [list 0 $column0_bottom $tile_w $column0_top]]
+
+foreach name {hub comp north column0} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$boxes($name)
+  set group [odb::dbGroup_create $region $name]
+  dict for {inst_name group_name} $::owner {
+    if { $group_name == $name } {
+      $group addInst [$block findInst $inst_name]
+    }
+  }
+  lassign $boxes($name) x0 y0 x1 y1
+  utl::info FLW 905 [format "region %s: %d cells, %.0f um2, box %s %s %s %s um" $name \
+    [llength [$group getInsts]] [dict get $area $name] [um $x0] [um $y0] [um $x1] [um $y1]]
+}
+
+# SPINE
+# What the spine must hold: the hub, the compactor, the broadcast banks of
+# columns 1 and 2, and the write registers of row S's macros (the flat gates
+# of the banks aside).
+set rest 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [regexp {^u_(bcast[12]/|coef[01]/)} [$inst getName]] && ![$master isBlock] } {
+    set rest [expr { $rest + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+  }
+}
+set spine_area [expr { ($die_w - $notch_w) * double($spine_h) / $dbu / $dbu }]
+set spine_need [expr { [dict get $area hub] + [dict get $area comp] + $rest }]
+utl::info FLW 906 [format "spine: %.0f um2 of cells in %.0f um2 (%.0f%%), %.0f%% with %.0f%% growth" \
+  $spine_need $spine_area [expr { 100.0 * $spine_need / $spine_area }] \
+  [expr { 100.0 * $spine_need * $growth / $spine_area }] [expr { 100.0 * ($growth - 1) }]]

@@ -1,0 +1,27 @@
+# WIRES
+# The platform estimates clock wires at 51 ohm/um; the tree is sized on M5's
+# 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# The tree builder would put the sixteen macros on a tree of their own and
+# clock them well before the registers around them. Their clock pins leave the
+# netlist here and are hung on the register tree after it (clock.tcl).
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] != "fakeram_256x128" } {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend ::macro_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+utl::info FLW 910 "[llength $::macro_clock_pins] macro clock pins taken off the tree"
+
+# CLOCK UNIT GATES
+# The RTL's gate cell is the smallest. At the root of each tree it drove its
+# first buffer with a 364 ps edge at the slow corner (run top-9).
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach name {u_clk.u_gate_clk.u_icg u_clk.u_gate_div2.u_icg u_clk.u_gate_div4.u_icg} {
+  [[ord::get_db_block] findInst $name] swapMaster $gate_master
+}
