@@ -248,3 +248,24 @@ flat-timing-fails:
 # limit is missed.
 clock-pairs:
 	python3 scripts/clock_pairs.py build/flat/tr --out doc/clock_pairs.rst
+
+# SIGNOFF
+# Every level from a clean checkout to GDS, then the sign-off command at each
+# level and the project's own scripts. It takes hours and runs outside CI.
+# Every step runs; the target fails at the end if any did.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) lane-abstract
+	$(MAKE) top-views
+	status=0; \
+	signoff run signoff/deveron_lane.toml -j 8 --out $(SIGNOFF_OUT)/deveron_lane --record || status=1; \
+	signoff run signoff/deveron_tr.toml -j 8 --out $(SIGNOFF_OUT)/deveron_tr --record || status=1; \
+	for target in lane-check lane-check-fails scan-shift reset-x \
+	    top-floorplan-check top-floorplan-check-fails top-scan-shift \
+	    flat-timing flat-timing-fails clock-pairs; do \
+	  $(MAKE) $$target TOP_CHECK_ODB=$(TOP_RESULTS)/6_final.odb || status=1; \
+	done; \
+	exit $$status

@@ -9,7 +9,8 @@ unset_case_analysis [get_ports scan_en]
 # With test mode free, the ring clock mux passes clk as well as ring_clk, and
 # the ring ports would be timed against clk. clk is stopped at the mux output,
 # so that the ring registers keep ring_clk alone, as in every mode but shift.
-set ring_clock_mux [get_pins -of_objects [get_nets ring_clk_g] -filter "direction == output"]
+# The tree builder may copy the mux for part of its loads (clonenet_*).
+set ring_clock_mux [get_pins -of_objects [get_nets *ring_clk_g] -filter "direction == output"]
 set_sense -type clock -stop_propagation -clocks [get_clocks clk] $ring_clock_mux
 
 # test_mode and scan_en are held steady in every mode, so their own paths are

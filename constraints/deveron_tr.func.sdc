@@ -4,10 +4,12 @@ create_clock -name clk -period 888.9 -waveform {0 444.45} [get_ports clk]
 # The divided clocks are clk pulses that the divider's clock gates pass on
 # every second and fourth cycle, so each of their edges is a clk edge. They
 # are declared on the gates' outputs, after the counter, with clk's edges.
+# The tree builder may split a gate's loads over a copy of the gate
+# (clone_*), whose output carries the same clock.
 create_generated_clock -name clk_div2 -source [get_ports clk] -edges {1 2 5} \
-  [get_pins u_clk.u_gate_div2.u_icg/GCLK]
+  [get_pins *u_clk.u_gate_div2.u_icg/GCLK]
 create_generated_clock -name clk_div4 -source [get_ports clk] -edges {1 2 9} \
-  [get_pins u_clk.u_gate_div4.u_icg/GCLK]
+  [get_pins *u_clk.u_gate_div4.u_icg/GCLK]
 
 create_clock -name ring_clk -period 10000 -waveform {0 5000} [get_ports ring_clk]
 

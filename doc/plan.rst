@@ -133,8 +133,9 @@ Sources
 * A realignment changes only the counter sequence, so the gates stretch the
   divided clocks without a short pulse (see Interface specification, section
   Divider).
-* ``ring_clk`` enters on the north edge and has its own tree in the north
-  strip. It is asynchronous to the others.
+* ``ring_clk`` enters at the hub, where the clock unit's test multiplexer
+  puts ``clk`` in its place in test mode, and has its own tree from there to
+  the ring node in the north strip. It is asynchronous to the others.
 
 Trees
 ~~~~~
@@ -436,13 +437,17 @@ Pins
 =====================================  ================  ======  ==============
 pins                                   edge              layers  spacing
 =====================================  ================  ======  ==============
-sample port, ``clk``, ``rst_n``,       notch's east      M4, M6  0.5 um per
-divider (134)                          edge, in the                  layer
-                                       spine
+sample port, clocks, resets,           notch's east      M4, M6  0.5 um per
+divider, ``test_mode``, ``scan_en``    edge, in the                  layer
+(138)                                  spine
 symbol port (261)                      east edge, in     M4, M6  0.192 um on
                                        the spine                 M4, 0.256 um
                                                                  on M6
-framer, ring, test and scan (185)      north edge        M5, M7  1 um or more
+framer, ring data, scan chains of      north edge        M5, M7  1 um or more
+rows A and B and of the ring node
+(149)
+scan chains of row S and of the top's  south edge        M5      1 um or more
+``clk`` registers (32)
 lane window, controls, bank, reset     lane south edge,  M5      0.144 um
 and clocks (393)                       east end
 lane outputs, test and scan (44)       lane south edge,  M5      0.144 um

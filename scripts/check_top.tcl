@@ -24,12 +24,16 @@ set bank_orientations {
 }
 set notch_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set pin_groups {
-  hub {edge {notch east} spine 1 layers {M4 M6} count 134
-       ports {smp_data_i smp_valid_i clk rst_n div_sync_i div_phase_o}}
+  hub {edge {notch east} spine 1 layers {M4 M6} count 138
+       ports {smp_data_i smp_valid_i clk ring_clk rst_n ring_rst_n div_sync_i div_phase_o
+              test_mode scan_en}}
   symbol {edge east spine 1 layers {M4 M6} count 261
           ports {sym_data_o sym_count_o}}
-  north {edge north spine 0 layers {M5 M7} count 185
-         ports {frm_* ring_* test_mode scan_en scan_in scan_out}}
+  north {edge north spine 0 layers {M5 M7} count 149
+         ports {frm_* ring_data_* ring_frame_* scan_*\[[89]\] scan_*\[1?\] scan_*\[2?\]
+                scan_*\[3[01]\] scan_*\[40\]}}
+  south {edge south spine 0 layers {M5} count 32
+         ports {scan_*\[[0-7]\] scan_*\[3[2-9]\]}}
 }
 set lane_chains 4
 set clk_chains {32 33 34 35 36 37 38 39}
@@ -316,7 +320,7 @@ foreach {group target} $pin_groups {
     set port [regsub {\[\d+\]$} $name {}]
     set member 0
     foreach pattern [dict get $target ports] {
-      if {[string match $pattern $port]} {
+      if {[string match $pattern $port] || [string match $pattern $name]} {
         set member 1
       }
     }

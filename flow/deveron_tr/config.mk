@@ -16,6 +16,7 @@ else
   LANE_VIEWS ?= $(PROJECT_ROOT)/build/topflow/lane_views
 endif
 export LANE_VIEWS
+export LANE_REPORTS = $(subst /results/,/reports/,$(LANE_VIEWS))
 
 RAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -126,7 +127,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # tree while it is built (tree.tcl); the hook after it hangs them on the
 # register tree, reads the constraints again and repairs timing (clock.tcl).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/tree.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# The builder's own balancing of gated branches and of the divided clocks
+# delayed the registers by up to 1.2 ns (runs top-9 and top-11); it is left
+# out, and clock.tcl balances the registers by their leaves.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -134,3 +139,10 @@ export SKIP_REPORT_METRICS = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
+
+# GLOBAL ROUTE
+# The top's trial routes overflowed over the lanes of rows S and A (runs
+# top-6 and top-11). The route goes on with its overflow, so that the layout
+# and its sign-off show where it stands, and the router's passes are bounded.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 12

@@ -18,6 +18,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 910 "[llength $::macro_clock_pins] macro clock pins taken off the tree"
 
+# LANE CLOCK PINS
+# Each lane's view carries its own tree's latency, and the tree builder
+# delayed every register of the top by it with chains of delay buffers, up to
+# 1.2 ns at the slow corner (run top-11). The lanes' clock pins leave the
+# netlist too and are hung on the top's tree after it (clock.tcl).
+set ::lane_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] != "deveron_lane" } {
+    continue
+  }
+  foreach pin {clk clk_div2} {
+    set iterm [$inst findITerm $pin]
+    lappend ::lane_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 912 "[llength $::lane_clock_pins] lane clock pins taken off the tree"
+
 # CLOCK UNIT GATES
 # The RTL's gate cell is the smallest. At the root of each tree it drove its
 # first buffer with a 364 ps edge at the slow corner (run top-9).
