@@ -146,12 +146,66 @@ estimate and there is no DRC count yet. Cells are counted without taps.
      - 41,796 own
      - 6,581 own
 
+Runs top-4 to top-12 placed the top on the signed-off lane's views, and
+top-13 to top-16 built its clock tree on top-11's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - failing endpoints
+     - note
+   * - top-5
+     - 3_5, timing repair in placement
+     - -115.9
+     - 28
+     - pilot buffer in the north strip, shared gates to the hub
+   * - top-7
+     - 3_3, stopped
+     -
+     -
+     - shared gates moved with the regions: placement diverged
+   * - top-8
+     - 3_3, repair stopped
+     - -648.3
+     - 1,929
+     - shared gates to the north strip
+   * - top-9
+     - 3_5
+     - -105.7
+     - 17
+     - column 0's bank in its channel
+   * - top-10
+     - 3_5
+     - -219.4
+     - 487
+     - shared gates to the nearer region
+   * - top-11
+     - 3_5
+     - -76.0
+     - 55
+     - test enables joined, channels rounded down
+   * - top-12
+     - 3_5
+     - -114.5
+     - 14
+     - the detector's request registers at the hub, gate cloning with held
+       gates (not kept)
+   * - top-13 to top-16
+     - 4_1, clock tree
+     - -904 to -1,199 before repair
+     -
+     - see ``top-13.rst``
+
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
 placement and the floorplan), ``lane-6.rst`` (the lane from placement to
 GDS), ``lane-8.rst`` (lane-7's sign-off misses and the signed-off lane),
 ``lane-9.rst`` (the lane with its pins on the south edge), ``top-1.rst`` (the first placed top), ``top-2.rst`` (the top's
 synthesis settings), ``top-3.rst`` (the top with scan, regions and new
-constraints),
+constraints), ``top-11.rst`` (the placed top after timing repair and the
+region trials), ``top-13.rst`` (the top's clock tree),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).

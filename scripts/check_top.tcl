@@ -30,10 +30,10 @@ set pin_groups {
   symbol {edge east spine 1 layers {M4 M6} count 261
           ports {sym_data_o sym_count_o}}
   north {edge north spine 0 layers {M5 M7} count 149
-         ports {frm_* ring_data_* ring_frame_* scan_*\[[89]\] scan_*\[1?\] scan_*\[2?\]
-                scan_*\[3[01]\] scan_*\[40\]}}
+         ports {frm_* ring_data_* ring_frame_* {scan_*\[[89]\]} {scan_*\[1?\]} {scan_*\[2?\]}
+                {scan_*\[3[01]\]} {scan_*\[40\]}}}
   south {edge south spine 0 layers {M5} count 32
-         ports {scan_*\[[0-7]\] scan_*\[3[2-9]\]}}
+         ports {{scan_*\[[0-7]\]} {scan_*\[3[2-9]\]}}}
 }
 set lane_chains 4
 set clk_chains {32 33 34 35 36 37 38 39}

@@ -56,82 +56,37 @@ proc slow_arrival { pin_name clock } {
   return [sta::time_sta_ui [dict get $arrivals $clock slow]]
 }
 
-# REGISTERS BY LEAF
-# The tree builder balances each net's own loads only, so a register behind
-# a load-enable gate sits a gate and a subtree later than one beside it, and
-# clk_div2 and clk_div4 stand apart from clk. Every register of the three
-# clocks is grouped by the cell that drives its clock pin, and each group
-# whose mean arrival at the slow corner is early gets delay buffers in front
-# of that cell, until all groups meet the latest.
+# DIVIDED CLOCKS
+# The tree builder balances each net's own loads only, so clk_div2 and
+# clk_div4, whose trees are shallower, stood about 400 ps ahead of clk at the
+# slow corner. Each gets delay buffers at its gate until its mean arrival
+# comes within a buffer of clk's. Padding every leaf to the latest instead
+# took 7,200 buffers and left the registers further apart (run top-13).
 set ::delay_cell BUFx4_ASAP7_75t_R
 set step 30.0
-proc leaf_groups {} {
-  set groups {}
-  dict for {clock pins} [::clock_arrival::latencies] {
-    if { $clock ni {clk clk_div2 clk_div4} } {
-      continue
-    }
-    dict for {pin corners} $pins {
-      regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name pin_name
-      set inst [[ord::get_db_block] findInst $inst_name]
-      if { $inst == "NULL" } {
-        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+set means {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  set times {}
+  dict for {pin corners} $pins {
+    lappend times [sta::time_sta_ui [dict get $corners slow]]
+  }
+  dict set means $clock [slow_mean $times]
+}
+set target [dict get $means clk]
+foreach {clock gate} {clk_div2 u_clk.u_gate_div2.u_icg clk_div4 u_clk.u_gate_div4.u_icg} {
+  set count [expr { int(([dict get $means $clock] < $target ? $target - [dict get $means $clock] : 0) / $step + 0.5) }]
+  foreach inst [$block getInsts] {
+    if { [regsub {^clone_\d+_} [$inst getName] {}] == $gate } {
+      for { set k 0 } { $k < $count } { incr k } {
+        insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [$inst getName]/CLK] \
+          -buffer_name clock_balance -net_name clock_balanced
       }
-      if { $inst == "NULL" } {
-        utl::error FLW 919 "no instance $inst_name in the database"
-      }
-      set leaf [driver_of [[$inst findITerm $pin_name] getNet]]
-      if { $leaf == "" } {
-        continue
-      }
-      dict lappend groups [$leaf getName] [list $clock [sta::time_sta_ui [dict get $corners slow]]]
     }
   }
-  return $groups
+  utl::info FLW 920 [format "%s: %d delay buffers at its gate, mean %.1f ps against clk's %.1f" \
+    $clock $count [dict get $means $clock] $target]
 }
-
-proc pad { pin_name count } {
-  for { set k 0 } { $k < $count } { incr k } {
-    insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $pin_name] \
-      -buffer_name clock_balance -net_name clock_balanced
-  }
-}
-
-proc leaf_means {} {
-  set means {}
-  set domains {}
-  dict for {leaf entries} [leaf_groups] {
-    set times {}
-    foreach entry $entries {
-      lassign $entry clock time
-      lappend times $time
-      dict lappend domains $clock $time
-    }
-    dict set means $leaf [slow_mean $times]
-  }
-  return [list $means $domains]
-}
-
-# One round: a second took over 15 minutes on the 5,400 buffers of the
-# first, and gained little.
-for { set round 1 } { $round <= 1 } { incr round } {
-  lassign [leaf_means] means domains
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  set inserted 0
-  dict for {leaf mean} $means {
-    set count [expr { int(($target - $mean) / $step + 0.5) }]
-    set input [clock_input [$block findInst $leaf]]
-    pad $leaf/[[$input getMTerm] getName] $count
-    incr inserted $count
-  }
-  estimate_parasitics -placement
-  set spread [expr { $target - [tcl::mathfunc::min {*}[dict values $means]] }]
-  utl::info FLW 917 [format "balance round %d: %d leaves, %.1f ps apart, target %.1f ps, %d delay buffers" \
-    $round [dict size $means] $spread $target $inserted]
-  if { !$inserted } {
-    break
-  }
-}
+estimate_parasitics -placement
 
 # MACRO CLOCK PINS
 # Each macro's clock pin joins the leaf net of the nearest register that
@@ -176,10 +131,10 @@ foreach entry $::macro_clock_pins {
 }
 
 # LANE CLOCK PINS
-# Each lane pin joins the nearest net of the top's tree of its clock within
-# three levels of the root, and gets delay buffers until its arrival at the
-# slow corner is the top's registers' less the lane's own latency, so that
-# the lane's registers and the top's stand together.
+# Each lane pin joins its clock's tree as many stages above the nearest
+# register of the top as the lane's own latency takes at the slow corner, a
+# stage being a buffer of about 31 ps, so that the lane's registers and the
+# top's stand together.
 set lane_latency {}
 set report [open [file join $::env(LANE_REPORTS) lane_6_final.rpt]]
 while { [gets $report line] >= 0 } {
@@ -194,67 +149,60 @@ foreach clock {clk clk_div2} {
   }
 }
 
+proc climb { net stages } {
+  for { set k 0 } { $k < $stages } { incr k } {
+    set inst [driver_of $net]
+    if { $inst == "" || [string match ICG* [[$inst getMaster] getName]] } {
+      break
+    }
+    set net [[clock_input $inst] getNet]
+  }
+  return $net
+}
+
 set gates {clk u_clk.u_gate_clk.u_icg clk_div2 u_clk.u_gate_div2.u_icg}
-set taps {}
+set registers {}
 foreach inst [$block getInsts] {
-  if { ![regexp {^clkbuf_[0-3]_} [$inst getName]] } {
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || ![string match *DF* [[$inst getMaster] getName]] || [$clock_pin getNet] == "NULL" } {
     continue
   }
-  set output [$inst findITerm Y]
-  if { $output == "NULL" || [$output getNet] == "NULL" } {
-    continue
-  }
-  set gate [gated_by [$output getNet]]
+  set gate [gated_by [$clock_pin getNet]]
   dict for {clock clock_gate} $gates {
     if { $gate == $clock_gate } {
-      dict lappend taps $clock [list [$output getNet] {*}[$inst getLocation]]
+      dict lappend registers $clock [list [$clock_pin getNet] {*}[$inst getLocation]]
     }
   }
 }
 
-set lane_targets {}
 foreach entry $::lane_clock_pins {
   lassign $entry name clock -
-  if { ![dict exists $taps $clock] } {
-    utl::error FLW 918 "no tree net of $clock within three levels of its root"
-  }
   set pin [[$block findInst $name] findITerm $clock]
   set box [$pin getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set best ""
-  foreach tap [dict get $taps $clock] {
-    lassign $tap net tap_x tap_y
-    set distance [expr { abs($tap_x - $x) + abs($tap_y - $y) }]
+  foreach register [dict get $registers $clock] {
+    lassign $register net reg_x reg_y
+    set distance [expr { abs($reg_x - $x) + abs($reg_y - $y) }]
     if { $best == "" || $distance < $best_distance } {
       set best $net
       set best_distance $distance
     }
   }
-  $pin connect $best
-  dict set lane_targets $name/$clock [expr { $target - [dict get $lane_latency $clock] }]
+  set stages [expr { int([dict get $lane_latency $clock] / 31.0 + 0.5) }]
+  set tap [climb $best $stages]
+  $pin connect $tap
+  utl::info FLW 914 [format "%s/%s on %s, %d stages above the register net %s %.1f um away" \
+    $name $clock [$tap getName] $stages [$best getName] [expr { double($best_distance) / $dbu }]]
 }
-estimate_parasitics -placement
 
-for { set round 1 } { $round <= 2 } { incr round } {
-  set added 0
-  dict for {pin_name lane_target} $lane_targets {
-    set clock [lindex [split $pin_name /] 1]
-    set count [expr { int(($lane_target - [slow_arrival $pin_name $clock]) / $step + 0.5) }]
-    for { set k 0 } { $k < $count } { incr k } {
-      insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $pin_name] \
-        -buffer_name lane_clock_delay -net_name lane_clock_delayed
-    }
-    incr added [expr { max($count, 0) }]
-  }
-  estimate_parasitics -placement
-  utl::info FLW 915 "lane clock round $round: $added delay buffers"
-}
-dict for {pin_name lane_target} $lane_targets {
-  set clock [lindex [split $pin_name /] 1]
-  utl::info FLW 914 [format "%s: %.1f ps at the slow corner for %.1f" $pin_name \
-    [slow_arrival $pin_name $clock] $lane_target]
-}
+# The lane pins reach back to the gates' own nets, which then span the die,
+# so their long wires get buffers.
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
 
 top_arrivals 4_tree
 write_db $::env(RESULTS_DIR)/4_1_tree.odb

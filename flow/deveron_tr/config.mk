@@ -144,5 +144,6 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
 # The top's trial routes overflowed over the lanes of rows S and A (runs
 # top-6 and top-11). The route goes on with its overflow, so that the layout
 # and its sign-off show where it stands, and the router's passes are bounded.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/routing.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 12
