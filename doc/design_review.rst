@@ -6,7 +6,8 @@ worked case, how serious it is, what the design now does about it and which
 test or run will show that. Rows 1 to 12 come from the review of the
 architecture plan, rows 13 to 16 from a second review of this plan against
 the requirements. A test marked "passes" ran on the commit that last changed
-this table; one marked "planned" does not exist yet.
+this table; one marked "planned" does not exist yet, and one marked
+"fails" ran and missed.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +64,7 @@ this table; one marked "planned" does not exist yet.
        block in power-up reset.
      - ``+test=rst_alone``, where ``div_phase_o`` keeps its phase. Four-state
        reset script, with the pulse given in reset, shows every control
-       output known. Bench run passes; the four-state script is planned.
+       output known. Both pass (``make reset-x``, in CI).
    * - 5
      - A tile came to 16.72 + 3 + 72 + 3 + 16.72 = 111.44 um for a 110 um
        pitch. A lane sized for 57.9% at synthesis ends at 62 to 72% once the
@@ -74,8 +75,10 @@ this table; one marked "planned" does not exist yet.
        and M6.
      - Floorplan check script that finds the sizes by query and measures
        utilization and channel width on the routed lane and top. The lane's
-       placed check (``scripts/check_lane.tcl``) passes; the routed lane and
-       the top are planned.
+       placed check (``scripts/check_lane.tcl``) passes, and the routed lane
+       stands at 55.0% (run lane-9). The placed top's check
+       (``scripts/check_top.tcl``) passes channels of 11.9 um; the routed
+       top is not checked.
    * - 6
      - Over the lanes the top can route only vertically on M7, so each
        east-west net had to find room in a channel. At column 0 the upper
@@ -91,7 +94,8 @@ this table; one marked "planned" does not exist yet.
        the broadcast at the top.
      - Global route of the top without overflow, and the channel track count
        from the floorplan check script, kept with the congestion map in
-       ``runs/``. Planned (global route of the top).
+       ``runs/``. Fails: a trial global route of the placed top overflows by
+       201,657 over rows S and A (run top-11, ``runs/top-11.rst``).
    * - 7
      - The stage budgets had been made with fast-corner flop numbers. At SS
        an RVT scan flop needs 91 ps from clock to output and 36 ps of setup.
@@ -103,8 +107,9 @@ this table; one marked "planned" does not exist yet.
        placed at the hub and drive the macro pins with no logic in between.
      - ``signoff`` timing (slack) at SS including OCV, uncertainty, scan
        flops and clock gates, and the flat timing script across the
-       boundary. Placed timing of the lane in ``runs/lane-5.rst``; the top and
-       sign-off timing are planned.
+       boundary. The lane passes sign-off and flat timing alone (run lane-9).
+       The placed top misses by 32 ps (run top-11); the top's sign-off and
+       flat timing have not run.
    * - 8
      - In shift a test mux went around the divider flop, so flops on the
        divided clocks saw their edge about 88 ps sooner than in function.
@@ -114,8 +119,10 @@ this table; one marked "planned" does not exist yet.
      - Both divided clocks are ``clk`` pulses from ICGs, ``clk`` itself goes
        through an always-on ICG of the same kind, and test mode opens all of
        them. Ring flops sit on a chain of their own.
-     - Skew and insertion delay script on crossing pairs in both modes, and
-       ``signoff`` slack for shift-mode hold at FF. Planned.
+     - Skew and insertion delay in ``scripts/flat_timing.tcl`` on crossing
+       pairs in both modes, and ``signoff`` slack for shift-mode hold at FF.
+       The lane passes both (run lane-9). The top's tree misses the
+       insertion and skew targets (runs top-13 to top-16).
    * - 9
      - The top's grid used only M7 to M9, and each macro's 7.1 mA per rail
        enters through its M4 stripes. Using the platform's via resistances,
@@ -124,8 +131,8 @@ this table; one marked "planned" does not exist yet.
      - medium
      - Each macro gets an M5/M6 mesh from its M4 stripes up to M7. Of the 3%
        drop, 0.5% goes to the lane and 2.5% to the top.
-     - ``signoff`` ir on both levels, with the supply sources named.
-       Planned.
+     - ``signoff`` ir on both levels, with the supply sources named. The
+       lane passes (run lane-9); the top has not run.
    * - 10
      - Three ring writes leave the request toggle at 1. A lone ``rst_n``
        zeroed the edge detector on the ``clk`` side, which then replayed the

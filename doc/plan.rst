@@ -624,6 +624,8 @@ case behind each.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. Until it is, ``TAPS``, the lane width and the flop
-counts above are estimates. At the freeze, coverage joins the checks that CI
-runs and the die outline joins the locked limits.
+The RTL is frozen at commit 6802fe3, with ``TAPS`` at 16. The lane is 63.9 x
+84.2 um (run lane-9) and the top's outline 312.2 x 320.8 um (run top-11),
+where the estimates above gave 82.5 um for the lane's width. Coverage is in
+the checks that CI runs. A later RTL change needs a reason from a report, a
+review or a failing test, and is named in the commit that makes it.

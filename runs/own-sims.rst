@@ -223,14 +223,27 @@ The top
 ~~~~~~~
 
 The script takes the top's database as its first argument and the lane's
-after it, for the netlist of the lane macros. The trace follows the chains
-through module ports. We tried this on a hand-written wrapper with two lane
-instances, a chain through both and an inverter on one output, and all seven
-chains came out right. That run took 3.4 minutes for two lanes, so eight
-lanes in Icarus will take well over the few minutes wanted here, and the top
-will need Verilator or a run per lane. Chains 32 to 39 can be checked for
-balance with ``--balanced 32:39``. The damage options only touch flops of
-the first netlist.
+after it, for the netlist of the lane macros. ``make top-scan-shift`` runs it
+on the placed top of run top-11 with the lane of run lane-9, 27,817 scan
+flops on 41 chains, and then once with one flop's scan enable tied low in
+chain 34, where it must fail. A run takes about 15 minutes in Icarus.
+
+The first run, on the top of run top-3's flow, failed chains 36 to 39: the
+clock gates that synthesis inferred in the pilot buffer and the detector
+have enables without ``test_mode``, so they stayed closed while shifting, and
+227 to 710 flops of each chain never moved. The floorplan now joins the test
+enable of every inferred gate to ``test_mode``. On top-11 every chain
+shifts::
+
+  scan_shift: chain 0: 613 flops, came out after 613 cycles, inverted
+  ...
+  scan_shift: chain 39: 1012 flops, came out after 1012 cycles, true
+  scan_shift: chain 40: 81 flops, came out after 81 cycles, inverted
+  PASS scan_shift: 41 chains shift their length, 1268 cycles simulated
+
+A chain comes out inverted or true as the trace expects from the number of
+inverting flops and inverters on it. The damaged run's result is in the make log of
+the same target.
 
 Not checked
 -----------
