@@ -193,6 +193,11 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - 14
      - the detector's request registers at the hub, gate cloning with held
        gates (not kept)
+   * - top-17
+     - 3_5
+     - -193.5
+     - 3
+     - the hub's fan-in stops at the detector's gates (not kept)
    * - top-13 to top-16
      - 4_1, clock tree
      - -904 to -1,199 before repair

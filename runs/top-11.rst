@@ -70,6 +70,11 @@ rule was tried in a run of its own:
      - -76.0
      - 55
 
+A later run, top-17, kept the hub first but stopped the hub's fan-in at the
+detector's own gates, so that the arm decision and the capture logic behind
+it stayed north. The capture path then met, and the round trip moved to the
+phase controller: -193.5 ps on ``u_phase.armed``, 3 failing endpoints.
+
 The hub keeps them. The arm decision for a pilot request needs the symbol
 index at the hub and the capture state in the north strip, and is used at
 both ends, so one of the two paths crosses the die twice.

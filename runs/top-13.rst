@@ -61,7 +61,12 @@ What we learned:
   behind one of the 144 gates sits a gate and a subtree later than one
   beside it, and the pilot buffer's 2,048 rows sit behind one gate.
 
-Top-16 is carried on through repair and routing. Its lanes' ``clk``
+Top-16 is carried on to routing. The repair after its tree was stopped
+after about 10 minutes at -725.7 ps, with 1,871 endpoints failing, and the
+global route was started on the tree's database without repair
+(``SKIP_INCREMENTAL_REPAIR``), so that the route's overflow and the layout
+could be seen. It was still in its congestion passes at the end of the
+session. Its lanes' ``clk``
 registers stand about 740 ps after the edge at the slow corner (pin 443 ps
 and the lane's own 296.5 ps), against the 600 ps target, and the top's own
 registers about 200 ps later; its ``clk_div2`` lane registers about 1,150 ps
