@@ -129,9 +129,24 @@ Global route
 ------------
 
 A trial global route of the legalized top (``report.tcl``) overflows by
-201,657, most of it over rows S and A in columns 1 and 2. Over a lane the
-top has only M7, which runs north and south, and 60% of the overflowed
-gcells there have no horizontal track at all. The window feeds of columns 1
-and 2 account for most of it: their bits leave the broadcast banks in the
-spine, and the router runs some of them across the lanes near the upper
-channel instead of straight up. This is not solved.
+201,657 in all. The map below sums the congestion report's overflow in 2 um
+bins (``scripts/congestion_map.py``, lanes and macros in grey, north up):
+
+.. image:: top-11_congestion.png
+   :alt: overflow of the trial global route, worst in the notch and around column 1
+
+Over a lane the top has only M7, which runs north and south, and the notch
+has no layer at all, so 60% of the overflowed gcells have no track of the
+direction used. Two places carry most of it:
+
+- The notch and the macro column east of it. The hub's nets to column 0
+  (the 384 window bits to column 0's bank in the upper channel, the offsets
+  and controls of lanes A0 and B0, and the writes of their four macros)
+  have only the 17 um over column 1's west macro to climb, and the router
+  spills them into the notch.
+- Rows S and A of column 1, where the window feed of columns 1 and 2 leaves
+  the broadcast banks, which the placer put in the lower channel, and some
+  bits run across the lanes near the channel.
+
+Neither is solved. The plan's review had counted 788 nets against 609
+tracks in that macro column (review row 6).
