@@ -1,5 +1,5 @@
 lane-9: the lane with every signal pin but the coefficients on the south edge
-===========================================================================
+=============================================================================
 
 Run lane-9 rebuilt the lane from its RTL to GDS and views with ``make
 lane-abstract`` on a fresh machine, with the pin change of commit 691e7c8:
