@@ -73,3 +73,24 @@ registers about 200 ps later; its ``clk_div2`` lane registers about 1,150 ps
 against 710 ps. Neither the insertion nor the skew target is met, and the
 balanced tree that the plan describes needs the gated subtrees balanced
 against the free ones without the builder's insertion-delay model.
+
+Flat timing of top-16's tree
+----------------------------
+
+``scripts/flat_timing.sh`` timed top-16's netlist right after the tree with
+the signed-off lane (run lane-9), in function at SS. The top had no
+parasitics, so its wires counted as ideal, and every figure is an estimate
+that leaves out the clock wires the flow's own figures above include::
+
+  insertion clk      lanes  458.1 mean, 513.3 max   limit 600   pass
+  insertion clk_div2 lanes  1,050.3 mean, 1,071.5 max  limit 710  fail
+  insertion clk_div4 top    735.8 mean, 806.0 max   limit 710   fail
+  skew within clk     226.6 ps     skew within clk_div2  257.9 ps
+  skew clk -> clk_div2 at crossing pairs  +641.9 ps (lane 2's output register)
+  hold clk -> clk_div2  -589.9 ps     setup clk_div2 -> clk  -268.1 ps
+
+The lanes' ``clk_div2`` pins all hang on one net of the compactor's tree
+that spans the die, which puts their output registers 640 ps after the
+``clk`` registers that feed them. The next tree must give the lanes'
+``clk_div2`` a branch of its own from the gate, balanced to their ``clk``.
+
