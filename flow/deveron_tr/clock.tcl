@@ -48,14 +48,6 @@ proc slow_mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
 }
 
-proc slow_arrival { pin_name clock } {
-  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
-  if { ![dict exists $arrivals $clock slow] } {
-    utl::error FLW 916 "no arrival of $clock at $pin_name"
-  }
-  return [sta::time_sta_ui [dict get $arrivals $clock slow]]
-}
-
 # DIVIDED CLOCKS
 # The tree builder balances each net's own loads only, so clk_div2 and
 # clk_div4, whose trees are shallower, stood about 400 ps ahead of clk at the
@@ -88,53 +80,56 @@ foreach {clock gate} {clk_div2 u_clk.u_gate_div2.u_icg clk_div4 u_clk.u_gate_div
 }
 estimate_parasitics -placement
 
-# MACRO CLOCK PINS
-# Each macro's clock pin joins the leaf net of the nearest register that
-# only the clk branch's gate feeds.
-set flops {}
-set ungated {}
+# REGISTERS BY BRANCH
+# The top's registers that only the clk branch's gate or the clk_div2 gate
+# feeds, with their clock nets and places.
+set gates {clk u_clk.u_gate_clk.u_icg clk_div2 u_clk.u_gate_div2.u_icg}
+set registers {}
 foreach inst [$block getInsts] {
-  set clock [$inst findITerm CLK]
-  if { $clock == "NULL" || ![string match *DF* [[$inst getMaster] getName]] } {
+  set clock_pin [$inst findITerm CLK]
+  if { $clock_pin == "NULL" || ![string match *DF* [[$inst getMaster] getName]] || [$clock_pin getNet] == "NULL" } {
     continue
   }
-  set net [$clock getNet]
-  if { $net == "NULL" } {
-    continue
-  }
-  if { ![dict exists $ungated [$net getName]] } {
-    dict set ungated [$net getName] [expr { [gated_by $net] == "u_clk.u_gate_clk.u_icg" }]
-  }
-  if { [dict get $ungated [$net getName]] } {
-    lappend flops [list {*}[$inst getLocation] $net]
+  set gate [gated_by [$clock_pin getNet]]
+  dict for {clock clock_gate} $gates {
+    if { $gate == $clock_gate } {
+      dict lappend registers $clock [list [$clock_pin getNet] {*}[$inst getLocation]]
+    }
   }
 }
 
+proc nearest_register { registers x y } {
+  set best ""
+  foreach register $registers {
+    lassign $register net reg_x reg_y
+    set distance [expr { abs($reg_x - $x) + abs($reg_y - $y) }]
+    if { $best == "" || $distance < [lindex $best 1] } {
+      set best [list $net $distance]
+    }
+  }
+  return $best
+}
+
+# MACRO CLOCK PINS
+# Each macro's clock pin joins the leaf net of the nearest register that
+# only the clk branch's gate feeds.
 foreach entry $::macro_clock_pins {
   lassign $entry name -
   set pin [[$block findInst $name] findITerm clk]
   set box [$pin getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set best ""
-  foreach flop $flops {
-    lassign $flop flop_x flop_y net
-    set distance [expr { abs($flop_x - $x) + abs($flop_y - $y) }]
-    if { $best == "" || $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_register [dict get $registers clk] \
+    [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]] best distance
   $pin connect $best
   utl::info FLW 911 [format "%s clock from %s, %.1f um from its nearest register" $name \
-    [$best getName] [expr { double($best_distance) / $dbu }]]
+    [$best getName] [expr { double($distance) / $dbu }]]
 }
 
 # LANE CLOCK PINS
 # Each lane pin joins its clock's tree as many stages above the nearest
 # register of the top as the lane's own latency takes at the slow corner, a
 # stage being a buffer of about 31 ps, so that the lane's registers and the
-# top's stand together.
+# top's stand together. The climb stops at the gate's own net where the
+# branch is shallower, as it did for every lane pin in run top-16.
 set lane_latency {}
 set report [open [file join $::env(LANE_REPORTS) lane_6_final.rpt]]
 while { [gets $report line] >= 0 } {
@@ -160,41 +155,17 @@ proc climb { net stages } {
   return $net
 }
 
-set gates {clk u_clk.u_gate_clk.u_icg clk_div2 u_clk.u_gate_div2.u_icg}
-set registers {}
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if { $clock_pin == "NULL" || ![string match *DF* [[$inst getMaster] getName]] || [$clock_pin getNet] == "NULL" } {
-    continue
-  }
-  set gate [gated_by [$clock_pin getNet]]
-  dict for {clock clock_gate} $gates {
-    if { $gate == $clock_gate } {
-      dict lappend registers $clock [list [$clock_pin getNet] {*}[$inst getLocation]]
-    }
-  }
-}
-
 foreach entry $::lane_clock_pins {
   lassign $entry name clock -
   set pin [[$block findInst $name] findITerm $clock]
   set box [$pin getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set best ""
-  foreach register [dict get $registers $clock] {
-    lassign $register net reg_x reg_y
-    set distance [expr { abs($reg_x - $x) + abs($reg_y - $y) }]
-    if { $best == "" || $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_register [dict get $registers $clock] \
+    [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]] best distance
   set stages [expr { int([dict get $lane_latency $clock] / 31.0 + 0.5) }]
   set tap [climb $best $stages]
   $pin connect $tap
   utl::info FLW 914 [format "%s/%s on %s, %d stages above the register net %s %.1f um away" \
-    $name $clock [$tap getName] $stages [$best getName] [expr { double($best_distance) / $dbu }]]
+    $name $clock [$tap getName] $stages [$best getName] [expr { double($distance) / $dbu }]]
 }
 
 # The lane pins reach back to the gates' own nets, which then span the die,

@@ -128,8 +128,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # register tree, reads the constraints again and repairs timing (clock.tcl).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/tree.tcl
 # The builder's own balancing of gated branches and of the divided clocks
-# delayed the registers by up to 1.2 ns (runs top-9 and top-11); it is left
-# out, and clock.tcl balances the registers by their leaves.
+# delayed the registers by up to 1.2 ns (run top-13); it is left out, and
+# clock.tcl pads the divided clocks at their gates to clk's mean.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -144,6 +144,5 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
 # The top's trial routes overflowed over the lanes of rows S and A (runs
 # top-6 and top-11). The route goes on with its overflow, so that the layout
 # and its sign-off show where it stands, and the router's passes are bounded.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/routing.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 12

@@ -21,7 +21,7 @@ utl::info FLW 910 "[llength $::macro_clock_pins] macro clock pins taken off the 
 # LANE CLOCK PINS
 # Each lane's view carries its own tree's latency, and the tree builder
 # delayed every register of the top by it with chains of delay buffers, up to
-# 1.2 ns at the slow corner (run top-11). The lanes' clock pins leave the
+# 1.2 ns at the slow corner (run top-13). The lanes' clock pins leave the
 # netlist too and are hung on the top's tree after it (clock.tcl).
 set ::lane_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
