@@ -3,6 +3,28 @@ source [file join [file dirname [info script]] arrivals.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# LANES' DIVIDED CLOCK
+# The lanes' clk_div2 pins hung behind the divided clock's delay buffers (see
+# below), on one net across the die, and reached their registers about 1 ns
+# after the gate (run top-16), where the plan allows 710 ps. They get a gate of
+# their own beside the divider's, a copy with the same clock and enables, whose
+# output carries the same generated clock (clone_* matches its definition),
+# and which the padding below does not delay: the lanes' clk_div2 pins then
+# stand like their clk pins, at the root of the gates. It is made before the
+# constraints are read, so that its output carries clk_div2 at once.
+set div2_gate [$block findInst u_clk.u_gate_div2.u_icg]
+set lane_gate [odb::dbInst_create $block [$div2_gate getMaster] clone_lanes_u_clk.u_gate_div2.u_icg]
+foreach mterm {CLK ENA SE} {
+  [$lane_gate findITerm $mterm] connect [[$div2_gate findITerm $mterm] getNet]
+}
+set ::lane_div2_net [odb::dbNet_create $block lanes_clk_div2]
+$::lane_div2_net setSigType CLOCK
+[$lane_gate findITerm GCLK] connect $::lane_div2_net
+$lane_gate setLocation {*}[$div2_gate getLocation]
+$lane_gate setPlacementStatus PLACED
+global_connect
+utl::info FLW 915 "the lanes' clk_div2 pins get the gate [$lane_gate getName]"
+
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
@@ -129,7 +151,8 @@ foreach entry $::macro_clock_pins {
 # register of the top as the lane's own latency takes at the slow corner, a
 # stage being a buffer of about 31 ps, so that the lane's registers and the
 # top's stand together. The climb stops at the gate's own net where the
-# branch is shallower, as it did for every lane pin in run top-16.
+# branch is shallower, as it did for every lane pin in run top-16. The
+# clk_div2 pins join their own gate's net (above).
 set lane_latency {}
 set report [open [file join $::env(LANE_REPORTS) lane_6_final.rpt]]
 while { [gets $report line] >= 0 } {
@@ -162,7 +185,7 @@ foreach entry $::lane_clock_pins {
   lassign [nearest_register [dict get $registers $clock] \
     [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]] best distance
   set stages [expr { int([dict get $lane_latency $clock] / 31.0 + 0.5) }]
-  set tap [climb $best $stages]
+  set tap [expr { $clock == "clk_div2" ? $::lane_div2_net : [climb $best $stages] }]
   $pin connect $tap
   utl::info FLW 914 [format "%s/%s on %s, %d stages above the register net %s %.1f um away" \
     $name $clock [$tap getName] $stages [$best getName] [expr { double($distance) / $dbu }]]
@@ -180,7 +203,9 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # REPAIR AFTER THE TREE
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing_helper -skip_gate_cloning
+# Bounded, because a repair against a skewed tree stalls: top-16's made no
+# progress in 1,370 moves.
+repair_timing_helper -skip_gate_cloning -max_iterations 1500
 detailed_placement
 estimate_parasitics -placement
 top_arrivals 4_cts

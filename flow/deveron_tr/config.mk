@@ -127,10 +127,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # tree while it is built (tree.tcl); the hook after it hangs them on the
 # register tree, reads the constraints again and repairs timing (clock.tcl).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/tree.tcl
-# The builder's own balancing of gated branches and of the divided clocks
-# delayed the registers by up to 1.2 ns (run top-13); it is left out, and
-# clock.tcl pads the divided clocks at their gates to clk's mean.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+# With the lanes on the tree, the builder's balancing by insertion delay
+# put the top's registers near 1.2 ns (run top-13); without it, the
+# registers behind the 144 load-enable gates stood up to 470 ps after the
+# free ones (run top-14). The lanes are now off the tree while it is built,
+# so the builder balances the gated branches against the free ones, level by
+# level. clock.tcl pads a divided clock at its gate if it still stands ahead
+# of clk.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
@@ -141,8 +145,17 @@ export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
 
 # GLOBAL ROUTE
-# The top's trial routes overflowed over the lanes of rows S and A (runs
-# top-6 and top-11). The route goes on with its overflow, so that the layout
-# and its sign-off show where it stands, and the router's passes are bounded.
+# The router counts M7 over a lane as mostly blocked, because the lane's
+# abstract blocks M6 there; it routes on a copy of the abstract without the
+# M6 obstruction, with M6 over each lane blocked by a region adjustment
+# (groute.tcl, run top-18), and the true abstract is put back before the
+# database is written (groute_post.tcl). The route goes on with any overflow
+# that is left, so that the layout and its sign-off show where it stands,
+# and the router's passes are bounded.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute_post.tcl
+# Timing is repaired after the tree (clock.tcl); the route's own repair
+# passes are left out to bound its time.
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 12

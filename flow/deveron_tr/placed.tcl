@@ -1,11 +1,11 @@
 # UNITS IN REGIONS
 # The placer loses its way with regions and a top level both to place: the
 # top level diverged once the regions had converged. So the whole top is
-# placed first without regions, and the hub, the compactor and the detector
-# with the pilot buffer and the ring node are then placed again, each in its
-# region (regions.tcl), with every other cell held where it stands. The
-# regions then go: the legalizer keeps every other cell out of a region's
-# box, and the spine outside the boxes cannot take the broadcast banks.
+# placed first without regions, and the hub, the compactor, the detector
+# with the pilot buffer and the ring node, and the broadcast banks are then
+# placed again, each in its region (regions.tcl), with every other cell held
+# where it stands. The regions then go, because the legalizer would keep
+# every other cell out of a region's box.
 source [file join [file dirname [info script]] regions.tcl]
 set held {}
 foreach inst [$block getInsts] {

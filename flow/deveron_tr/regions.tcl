@@ -88,11 +88,12 @@ proc unit_group { group patterns } {
 }
 
 set ::claims [dict create]
-set order {hub comp north column0}
+set order {hub comp north column0 column2}
 unit_group north {u_det/* u_pilot.* u_ring.*}
 unit_group column0 {u_bcast0/*}
+unit_group column2 {u_bcast2/*}
 unit_group comp {u_comp/*}
-unit_group hub {u_smp.* u_hist.* u_phase.* u_clk.* u_set.*}
+unit_group hub {u_smp.* u_hist.* u_phase.* u_clk.* u_set.* u_bcast1/*}
 
 set ::owner [dict create]
 set shared 0
@@ -109,7 +110,7 @@ dict for {name groups} $::claims {
 }
 utl::info FLW 904 "$shared gates reached by two groups go to the first of $order"
 
-set area [dict create hub 0.0 comp 0.0 north 0.0 column0 0.0]
+set area [dict create hub 0.0 comp 0.0 north 0.0 column0 0.0 column2 0.0]
 dict for {name group} $::owner {
   set master [[$block findInst $name] getMaster]
   dict set area $group [expr { [dict get $area $group] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
@@ -146,13 +147,26 @@ set north_x0 [expr { max(0, $notch_w - $north_w / 2) }]
 # where the top has no horizontal layer (run top-6).
 set column0_bottom [expr { $row_y(A) + $band + $row_h }]
 set column0_top [expr { $row_y(B) - $row_h }]
+# The banks of columns 1 and 2 stand in the spine under row S, as the plan
+# has it, so that their window rises once over row S to rows A and B. Placed
+# by the pull of their pins, they stood in the lower channel, and their
+# inputs and their outputs to row S crossed lane S1 both ways, which overflowed
+# there (run top-18). Column 1's bank joins the hub, which lies under S1;
+# column 2's has a box under S2, west of the compactor.
+set lane1_box [[$block findInst u_lane1] getBBox]
+set column2_x0 [$lane1_box xMin]
 array set boxes [list \
   hub   [list $notch_w $spine_bottom [expr { $notch_w + [box_width [dict get $area hub] $spine_h] }] $spine_top] \
   comp  [list [expr { $die_w - [box_width [dict get $area comp] $spine_h] }] $spine_bottom $die_w $spine_top] \
   north [list $north_x0 $north_bottom [expr { min($die_w, $north_x0 + $north_w) }] $north_top] \
   column0 [list 0 $column0_bottom $tile_w $column0_top]]
+set column2_x1 [expr { min([$lane1_box xMax], [lindex $boxes(comp) 0]) }]
+set boxes(column2) [list $column2_x0 $spine_bottom $column2_x1 $spine_top]
+if { [box_width [dict get $area column2] $spine_h] > $column2_x1 - $column2_x0 } {
+  utl::error FLW 907 "column 2's bank does not fit between lane S2's west edge and the compactor"
+}
 
-foreach name {hub comp north column0} {
+foreach name {hub comp north column0 column2} {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$boxes($name)
@@ -168,9 +182,9 @@ foreach name {hub comp north column0} {
 }
 
 # SPINE
-# What the spine must hold: the hub, the compactor, the broadcast banks of
-# columns 1 and 2, and the write registers of row S's macros (the flat gates
-# of the banks aside).
+# What the spine must hold: the hub with column 1's bank, the compactor,
+# column 2's bank, and the write registers of row S's macros (the flat gates
+# of the coefficient banks aside).
 set rest 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -179,7 +193,7 @@ foreach inst [$block getInsts] {
   }
 }
 set spine_area [expr { ($die_w - $notch_w) * double($spine_h) / $dbu / $dbu }]
-set spine_need [expr { [dict get $area hub] + [dict get $area comp] + $rest }]
+set spine_need [expr { [dict get $area hub] + [dict get $area comp] + [dict get $area column2] + $rest }]
 utl::info FLW 906 [format "spine: %.0f um2 of cells in %.0f um2 (%.0f%%), %.0f%% with %.0f%% growth" \
   $spine_need $spine_area [expr { 100.0 * $spine_need / $spine_area }] \
   [expr { 100.0 * $spine_need * $growth / $spine_area }] [expr { 100.0 * ($growth - 1) }]]

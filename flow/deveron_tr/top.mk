@@ -5,8 +5,9 @@ TOP_WORK    ?= $(CURDIR)/build/deveron_tr
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/deveron_tr/base
 TOP_OUT     ?= $(CURDIR)/build/topflow
 
-# The top keeps to six threads.
+# The top keeps to six threads up to the tree, and routes on twelve.
 TOP_CORES := 6
+TOP_ROUTE_CORES := 12
 TOP_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -47,13 +48,13 @@ top-cts:
 	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
 
 top-grt:
-	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_1_grt.odb
 
 top-route:
-	$(TOP_ORFS) $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_route.odb
 
 top-final:
-	$(TOP_ORFS) $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/6_final.odb
 
 # HAND-OFF VIEWS
 # GDS, netlist, SPEF and SDC are the flow's own results. Each corner's

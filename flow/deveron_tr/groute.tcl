@@ -1,0 +1,51 @@
+# GLOBAL ROUTING VIEW OF THE LANE
+# The lane's abstract blocks M1 to M6 over its whole area, and the global
+# router then counts M7 over a lane at a third of its tracks or less: the
+# placed top read 231,547 of overflow, most of it window bits over lanes S1
+# and A1 that the router had put on M3 and M5 there (run top-18). The detailed
+# router reads the true abstract, where M7 is free. For the global route
+# alone, each lane stands on a copy of its abstract without the M6
+# obstruction, and M6 over it is blocked by a region adjustment instead. The
+# POST hook (groute_post.tcl) puts the true abstract back before the database
+# is written. On the same placement the overflow fell to 44,567.
+proc top_lane_routing_view { } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set source [file join $::env(LANE_VIEWS) deveron_lane.lef]
+  set view [file join $::env(RESULTS_DIR) deveron_lane_groute.lef]
+  set text [read [set f [open $source]]]
+  close $f
+  set count [regsub -all -line {^(\s+)LAYER M6 ;\n\s+RECT\s+0 0 [^;]*;\n} $text {} text]
+  if { $count != 1 } {
+    utl::error FLW 931 "the lane abstract has $count whole-area M6 obstructions, expected 1"
+  }
+  regsub -line {^MACRO deveron_lane$} $text {MACRO deveron_lane_groute} text
+  regsub -line {^  FOREIGN deveron_lane } $text {  FOREIGN deveron_lane_groute } text
+  regsub -line {^END deveron_lane$} $text {END deveron_lane_groute} text
+  set f [open $view w]
+  puts -nonewline $f $text
+  close $f
+  read_lef $view
+  set view_master [$db findMaster deveron_lane_groute]
+  set dbu [$block getDbUnitsPerMicron]
+  set lanes 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != "deveron_lane" } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { ![$inst swapMaster $view_master] } {
+      utl::error FLW 932 "[$inst getName] did not take the routing view"
+    }
+    set_global_routing_region_adjustment [list \
+      [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }] \
+      [expr { double([$box xMax]) / $dbu }] [expr { double([$box yMax]) / $dbu }]] \
+      -layer M6 -adjustment 1.0
+    incr lanes
+  }
+  if { $lanes != 8 } {
+    utl::error FLW 933 "$lanes lanes took the routing view, expected 8"
+  }
+  utl::info FLW 934 "8 lanes on the routing view, M6 over them blocked by region adjustment"
+}
+top_lane_routing_view
