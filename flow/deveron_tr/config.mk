@@ -31,6 +31,9 @@ else
 endif
 export ADDITIONAL_LEFS = $(RAM_LEF) $(LANE_LEF)
 export ADDITIONAL_LIBS = $(RAM_LIB) $(LANE_SLOW_LIB)
+# The lane's layout joins the top's GDS; the macros have none (the platform
+# lets fakeram cells stand empty).
+export ADDITIONAL_GDS = $(wildcard $(LANE_VIEWS)/6_final.gds)
 
 # SOURCES
 export SYNTH_HDL_FRONTEND = slang
@@ -127,14 +130,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # tree while it is built (tree.tcl); the hook after it hangs them on the
 # register tree, reads the constraints again and repairs timing (clock.tcl).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/tree.tcl
-# With the lanes on the tree, the builder's balancing by insertion delay
-# put the top's registers near 1.2 ns (run top-13); without it, the
-# registers behind the 144 load-enable gates stood up to 470 ps after the
-# free ones (run top-14). The lanes are now off the tree while it is built,
-# so the builder balances the gated branches against the free ones, level by
-# level. clock.tcl pads a divided clock at its gate if it still stands ahead
-# of clk.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# The builder's balancing by insertion delay put the top's registers near
+# 1.2 ns with the lanes on the tree (run top-13), and near 1 ns with them off
+# (run top-19), with chains of up to 17 delay buffers. It is left out, and
+# clock.tcl pads the divided clocks at their gates to clk's mean.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl

@@ -54,7 +54,7 @@ top-route:
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_route.odb
 
 top-final:
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
 # GDS, netlist, SPEF and SDC are the flow's own results. Each corner's
