@@ -203,9 +203,11 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # REPAIR AFTER THE TREE
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-# Bounded, because a repair against a skewed tree stalls: top-16's and
-# top-19's made no progress in 1,200 moves.
-repair_timing_helper -skip_gate_cloning -max_iterations 1500 -max_buffer_percent 5
+# Setup only, and bounded, because a repair against a skewed tree stalls:
+# top-16's and top-19's made no progress in 1,200 moves, and top-19's hold
+# repair had taken back 8% of its 3,561 endpoints' negative slack in 1,650
+# moves. Hold waits for a balanced tree.
+repair_timing_helper -setup -skip_gate_cloning -max_iterations 1500
 detailed_placement
 estimate_parasitics -placement
 top_arrivals 4_cts

@@ -26,6 +26,23 @@ proc top_lane_routing_view { } {
   puts -nonewline $f $text
   close $f
   read_lef $view
+
+  # The timing engine checks a swapped master's arcs, so the view gets the
+  # lane's timing under its own name.
+  foreach corner {slow fast} {
+    set f [open [file join $::env(LANE_VIEWS) deveron_lane_$corner.lib]]
+    set lib [read $f]
+    close $f
+    if { ![regsub {library \(deveron_lane_(\w+)\)} $lib {library (deveron_lane_groute_\1)} lib]
+         || ![regsub {cell \("deveron_lane"\)} $lib {cell ("deveron_lane_groute")} lib] } {
+      utl::error FLW 939 "the lane's $corner Liberty has no library or cell to rename"
+    }
+    set copy [file join $::env(RESULTS_DIR) deveron_lane_groute_$corner.lib]
+    set f [open $copy w]
+    puts -nonewline $f $lib
+    close $f
+    read_liberty -corner $corner $copy
+  }
   set view_master [$db findMaster deveron_lane_groute]
   set dbu [$block getDbUnitsPerMicron]
   set lanes 0
