@@ -158,4 +158,6 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute_post.tcl
 # passes are left out to bound its time.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 12
+# The detailed router stops after six passes, to bound the top's route time;
+# what is left stands in the sign-off's routing check.
+export DETAILED_ROUTE_END_ITERATION = 6

@@ -1,0 +1,83 @@
+top-19: banks in the spine, the lanes' own clk_div2 gate, the first routed top
+=============================================================================
+
+Run top-19 placed the top again with the broadcast banks of columns 1 and 2
+in the spine (``regions.tcl``), built its tree with the lanes' ``clk_div2``
+pins on a gate of their own (``clock.tcl``), and took it through the global
+route on the lane's routing view (``groute.tcl``, run top-18) to detailed
+routing and GDS. Placement and the tree ran at 6 threads, the route stages
+at 12.
+
+Placement
+---------
+
+Column 1's bank joined the hub's region, which lies under S1, and column 2's
+got a region of its own under S2::
+
+  [INFO FLW-0905] region hub: 10760 cells, 1474 um2, box 104.328 0.270 206.172 31.860 um
+  [INFO FLW-0905] region column2: 772 cells, 157 um2, box 228.480 0.270 284.958 31.860 um
+  [INFO FLW-0906] spine: 2566 um2 of cells in 6566 um2 (39%), 47% with 20% growth
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-11 placement
+     - top-19 placement
+   * - setup at SS after repair, ideal clocks
+     - -76.0 ps, 55 endpoints
+     - -90.1 ps, 17 endpoints
+   * - trial global route on the routing view, two passes
+     - 44,567
+     - 26,275
+
+The worst path is still the pilot buffer's capture flags into the detector's
+count (``u_det/count[2]``).
+
+Clock tree
+----------
+
+The first tree of this run let the builder balance gated branches by
+insertion delay (``-balance_levels``, lanes off the tree). It strung up to
+17 delay buffers ahead of the divided clocks' gates and put the ``clk``
+registers at 989 ps mean at SS (507 to 1,300 ps), so it was stopped and the
+per-net tree of top-16 came back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mean arrival at SS, placement estimate
+     - top-16
+     - top-19, level-balanced (not kept)
+     - top-19
+   * - ``clk`` registers
+     - 939 ps
+     - 989 ps
+     - 947 ps (352 to 1,180)
+   * - lanes' ``clk`` pins
+     - 443 ps
+     - 654 ps
+     - 441 ps
+   * - lanes' ``clk_div2`` pins
+     - 840 ps
+     - 1,182 ps
+     - 441 ps
+   * - ``clk_div2`` / ``clk_div4`` registers
+     - 825 / 814 ps
+     - 1,156 / 933 ps
+     - 803 / 813 ps
+
+The lanes' own ``clk_div2`` gate puts their ``clk_div2`` pins with their
+``clk`` pins, 400 ps earlier than in top-16. The top's own registers still
+stand about 500 ps after the lanes' pins, and the slowest part is the root:
+the clk pin reaches the clk branch's gate through two wire buffers and a
+two-level tree, 373 ps at SS, because the gate ended at the middle of the
+die (153, 127 um) although ``tree.tcl`` had started it beside the pin.
+After the tree, setup at SS was -1,039.5 ps and hold -631.2 ps (SS) and
+-539.5 ps (FF).
+
+The setup repair after the tree is bounded at 1,500 moves and ended at
+-755.1 ps (TNS -920,826 ps, 1,898 endpoints). The hold repair was tried and
+stopped: after 1,650 moves it had inserted 235 buffers and taken back 8% of
+the negative hold slack of 3,561 endpoints. The flow now leaves hold to a
+balanced tree, and both misses stand in ``signoff/pending``.
