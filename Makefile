@@ -149,7 +149,7 @@ $(LANE_STAMPS)/final.$(LANE_FINAL_KEY): | $(LANE_STAMPS)/route.$(LANE_ROUTE_KEY)
 	touch $@
 
 lane-image: lane-final
-	klayout -zz -r scripts/lane_image.py -rd gds=$(LANE_RESULTS)/6_final.gds -rd out=runs/lane_routed.png
+	klayout -zz -r scripts/layout_image.py -rd gds=$(LANE_RESULTS)/6_final.gds -rd out=runs/lane_routed.png
 
 # Each corner's view is written in a session with that corner alone.
 $(LANE_STAMPS)/abstract.$(LANE_ABSTRACT_KEY): | $(LANE_STAMPS)/final.$(LANE_FINAL_KEY)

@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-replace top-check top-report top-image \
-  top-cts top-grt top-route top-final top-views
+  top-cts top-grt top-route top-final top-views top-routed-image
 
 # LANE VIEWS
 # Written from the lane flow's latest database until its own abstract exists.
@@ -91,6 +91,9 @@ top-report:
 	REPORT_ODB=$(TOP_RESULTS)/3_3_place_gp.odb REPORT_DIR=$(TOP_OUT) \
 	  REPORT_SDC=$(CURDIR)/constraints/deveron_tr.func.sdc \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/report.tcl RUN_LOG_NAME_STEM=report
+
+top-routed-image:
+	klayout -zz -r scripts/layout_image.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd out=runs/top_routed.png
 
 top-image:
 	mkdir -p $(TOP_OUT)

@@ -1,4 +1,4 @@
-# klayout -zz -r scripts/lane_image.py -rd gds=FILE.gds -rd out=FILE.png
+# klayout -zz -r scripts/layout_image.py -rd gds=FILE.gds -rd out=FILE.png
 import pya
 
 WIDTH = 480
@@ -11,6 +11,7 @@ METALS = [
     ("M4", 40, 0x4daf4a),
     ("M5", 50, 0x377eb8),
     ("M6", 60, 0x984ea3),
+    ("M7", 70, 0xe41a1c),
 ]
 
 view = pya.LayoutView()
@@ -34,4 +35,4 @@ box = view.active_cellview().cell.dbbox()
 view.zoom_box(box)
 height = int(WIDTH * box.height() / box.width())
 view.save_image(out, WIDTH, height)
-print(f"lane image: {out}, {WIDTH} x {height}")
+print(f"layout image: {out}, {WIDTH} x {height}")
