@@ -157,7 +157,9 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute_post.tcl
 # Timing is repaired after the tree (clock.tcl); the route's own repair
 # passes are left out to bound its time.
 export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# On top-19 the overflow was lowest after 10 passes (22,763 in the report's
+# sum; 26,994 after 15), and later passes took up to 5 minutes each.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The detailed router stops after six passes, to bound the top's route time;
 # what is left stands in the sign-off's routing check.
 export DETAILED_ROUTE_END_ITERATION = 6
