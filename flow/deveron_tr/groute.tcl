@@ -66,3 +66,17 @@ proc top_lane_routing_view { } {
   utl::info FLW 934 "8 lanes on the routing view, M6 over them blocked by region adjustment"
 }
 top_lane_routing_view
+
+# CLOCK NET RULES
+# With overflow left, the router drops the tree's double-spacing rule from
+# about ten clock nets at a time and routes everything again: top-16 ran six
+# such rounds of 30 passes and top-19 began a second round of 10. The rule
+# comes off every net before the route instead.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 940 "non-default rule taken off $ndr_nets nets"
