@@ -80,3 +80,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 940 "non-default rule taken off $ndr_nets nets"
+
+# INCREMENTAL ROUTES
+# The flow's power-recovery step closes an incremental route without
+# -allow_congestion, which stops on any overflow that is left (GRT-0116,
+# run top-19). Closing calls get the flag here.
+if { [info commands ::top_global_route] == "" } {
+  rename ::global_route ::top_global_route
+  proc ::global_route { args } {
+    if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
+      lappend args -allow_congestion
+    }
+    ::top_global_route {*}$args
+  }
+}

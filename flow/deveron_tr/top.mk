@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-replace top-check top-report top-image \
-  top-cts top-grt top-route top-final top-views top-routed-image
+  top-cts top-grt top-route top-final top-views top-routed-image top-congestion-map
 
 # LANE VIEWS
 # Written from the lane flow's latest database until its own abstract exists.
@@ -91,6 +91,15 @@ top-report:
 	REPORT_ODB=$(TOP_RESULTS)/3_3_place_gp.odb REPORT_DIR=$(TOP_OUT) \
 	  REPORT_SDC=$(CURDIR)/constraints/deveron_tr.func.sdc \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/report.tcl RUN_LOG_NAME_STEM=report
+
+# The global route's overflow in 2 um bins, lanes and macros in grey.
+top-congestion-map:
+	mkdir -p $(TOP_OUT)
+	OUTLINE_ODB=$(TOP_RESULTS)/4_cts.odb OUTLINE_FILE=$(TOP_OUT)/outlines.txt \
+	  openroad -no_init -no_splash -exit scripts/block_outlines.tcl
+	python3 scripts/congestion_map.py $(TOP_WORK)/reports/asap7/deveron_tr/base/congestion.rpt \
+	  --die $$(cat $(TOP_OUT)/outlines.txt.die) \
+	  --outlines $(TOP_OUT)/outlines.txt --out runs/top_congestion.png
 
 top-routed-image:
 	klayout -zz -r scripts/layout_image.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd out=runs/top_routed.png
