@@ -81,3 +81,48 @@ The setup repair after the tree is bounded at 1,500 moves and ended at
 stopped: after 1,650 moves it had inserted 235 buffers and taken back 8% of
 the negative hold slack of 3,561 endpoints. The flow now leaves hold to a
 balanced tree, and both misses stand in ``signoff/pending``.
+
+Global route
+------------
+
+The route ran on the lane's routing view (``groute.tcl``) at 12 threads.
+Three things had to change before it finished:
+
+- With 30 congestion passes, the report's overflow sum was 29,499 after 5
+  passes, 22,763 after 10 and 26,994 after 15, and the passes slowed from
+  about a minute to five. The run was stopped in pass 22, and the flow now
+  stops after 10.
+- With overflow left after its passes, the router takes the tree's
+  double-spacing rule off about ten clock nets and routes everything again
+  (``GRT-0273 Disabled NDR``). Top-16 had run six such rounds. 324 nets
+  carry the rule, so the hook now takes it off all of them first, and clock
+  wires are routed at the default spacing.
+- The flow's power-recovery step closes an incremental route without
+  ``-allow_congestion`` and stopped on the overflow that was left::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+  The hook adds the flag to closing incremental calls.
+
+The router's final report::
+
+  Layer   Resource   Demand    Usage   Overflow
+  M2      566319     237142    41.87%  2134
+  M3      688859     325195    47.21%  3012
+  M4      570663     275253    48.23%  2072
+  M5      732418     318003    43.42%  2685
+  M6      762793     178451    23.39%  5005
+  M7     1422720     502260    35.30%  1387
+  Total  4743772    1836304    38.71%  16295
+
+.. image:: top_congestion.png
+   :alt: overflow of top-19's global route, around the hub's north-west corner
+
+What is left lies around the hub's north-west corner: the macro column
+between the notch and lane S1, where the history rows climb to column 0's
+bank and the write data of A0's macros come down, the west end of the lower
+channel, and straight lines across the notch. Those are the long-wire
+buffer pairs that the design repair put at the two ends of the hub's nets to
+column 0, and scan hops from the hub's registers to column 0's coefficient
+registers, which the router draws through the notch, where nothing may be
+routed. A second cluster lies in the north strip under the framer's pins.

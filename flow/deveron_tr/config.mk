@@ -157,6 +157,9 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute_post.tcl
 # Timing is repaired after the tree (clock.tcl); the route's own repair
 # passes are left out to bound its time.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules and no diode cell; the flow's antenna pass
+# after the global route dropped the congested routes (EST-0005, run top-19).
+export SKIP_ANTENNA_REPAIR = 1
 # On top-19 the overflow was lowest after 10 passes (22,763 in the report's
 # sum; 26,994 after 15), and later passes took up to 5 minutes each.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
