@@ -203,6 +203,18 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - -904 to -1,199 before repair
      -
      - see ``top-13.rst``
+   * - top-18
+     - global route trials on top-16's placement
+     -
+     -
+     - the router's view of the lanes: 231,547 overflow, 44,567 on the
+       routing view (``top-18.rst``)
+   * - top-19
+     - TOP19STAGE
+     - -90.1 placed, -755.1 after the tree's repair
+     - 17 placed, 1,898 after the tree
+     - banks 1 and 2 in the spine, lanes' own clk_div2 gate, global route
+       16,295 overflow (``top-19.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -211,6 +223,7 @@ GDS), ``lane-8.rst`` (lane-7's sign-off misses and the signed-off lane),
 ``lane-9.rst`` (the lane with its pins on the south edge), ``top-1.rst`` (the first placed top), ``top-2.rst`` (the top's
 synthesis settings), ``top-3.rst`` (the top with scan, regions and new
 constraints), ``top-11.rst`` (the placed top after timing repair and the
-region trials), ``top-13.rst`` (the top's clock tree),
+region trials), ``top-13.rst`` (the top's clock tree), ``top-18.rst`` (the
+global router's view of the lanes), ``top-19.rst`` (the first routed top),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
