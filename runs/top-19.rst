@@ -126,3 +126,37 @@ buffer pairs that the design repair put at the two ends of the hub's nets to
 column 0, and scan hops from the hub's registers to column 0's coefficient
 registers, which the router draws through the notch, where nothing may be
 routed. A second cluster lies in the north strip under the framer's pins.
+
+Channel track use
+-----------------
+
+``make top-channel-tracks`` counts the nets whose horizontal guides cross
+each column's middle and each macro column in the spine (0 to 32.16 um),
+the lower channel (116.40 to 128.26 um), the upper channel (212.52 to
+224.40 um) and the north strip, against the tracks of M2, M4 and M6 there::
+
+         band (um)   cut x              M2              M4              M6             all
+     0.00-32.16     104.4   241/824    29%   206/669    31%   129/502    26%   576/1995   29%
+     0.00-32.16     156.6   412/824    50%   458/669    68%   234/502    47%  1104/1995   55%
+     0.00-32.16     208.8   194/824    24%   292/669    44%   129/502    26%   615/1995   31%
+     0.00-32.16     260.9   232/824    28%   171/669    26%    42/502     8%   445/1995   22%
+   116.40-128.26    104.4    76/303    25%    98/246    40%    38/185    21%   212/734    29%
+   116.40-128.26    156.6   155/303    51%   119/246    48%    61/185    33%   335/734    46%
+   116.40-128.26    208.8   137/303    45%   145/246    59%    75/185    41%   357/734    49%
+   116.40-128.26    260.9    77/303    25%    54/246    22%    30/185    16%   161/734    22%
+   212.52-224.40     52.2   143/304    47%   168/247    68%    79/185    43%   390/736    53%
+   212.52-224.40    104.4   119/304    39%   106/247    43%    66/185    36%   291/736    40%
+   212.52-224.40    156.6    89/304    29%    86/247    35%    41/185    22%   216/736    29%
+   212.52-224.40    208.8    64/304    21%    70/247    28%    46/185    25%   180/736    24%
+   212.52-224.40    260.9    19/304     6%    30/247    12%    16/185     9%    65/736     9%
+   308.64-320.76     52.2    96/310    31%    86/252    34%    17/189     9%   199/751    26%
+   308.64-320.76    104.4   161/310    52%   125/252    50%    46/189    24%   332/751    44%
+   308.64-320.76    156.6   152/310    49%    93/252    37%    14/189     7%   259/751    34%
+   308.64-320.76    208.8   118/310    38%    63/252    25%    32/189    17%   213/751    28%
+   308.64-320.76    260.9   136/310    44%    81/252    32%    28/189    15%   245/751    33%
+
+No band is more than 55% used at any cut. Column 0's stretch of the upper
+channel, which the review had counted at 546 nets against about 527 usable
+tracks, carries 390 nets on 736 tracks, because its bank now stands in that
+stretch and the window arrives over the macro column. The overflow is in
+the vertical climbs beside the hub, not in the channels.

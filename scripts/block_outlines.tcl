@@ -16,3 +16,14 @@ set die [$block getDieArea]
 set out [open $::env(OUTLINE_FILE).die w]
 puts $out [format "%.3f %.3f" [expr { double([$die xMax]) / $dbu }] [expr { double([$die yMax]) / $dbu }]]
 close $out
+
+set notch {0 0}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [[$box getTechLayer] getName] == "M1" } {
+    set notch [list [format "%.3f" [expr { double([$box xMax]) / $dbu }]] [format "%.3f" [expr { double([$box yMax]) / $dbu }]]]
+  }
+}
+set out [open $::env(OUTLINE_FILE).notch w]
+puts $out $notch
+close $out

@@ -101,6 +101,13 @@ top-congestion-map:
 	  --die $$(cat $(TOP_OUT)/outlines.txt.die) \
 	  --outlines $(TOP_OUT)/outlines.txt --out runs/top_congestion.png
 
+# Nets against tracks where the global route crosses the spine, the channels
+# and the north strip, at each column's middle and each macro column.
+top-channel-tracks: top-congestion-map
+	python3 scripts/channel_tracks.py $(TOP_RESULTS)/route.guide --outlines $(TOP_OUT)/outlines.txt \
+	  --die $$(cat $(TOP_OUT)/outlines.txt.die) --notch $$(cat $(TOP_OUT)/outlines.txt.notch) \
+	  --cuts 52.2 104.4 156.6 208.8 260.9
+
 top-routed-image:
 	klayout -zz -r scripts/layout_image.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd out=runs/top_routed.png
 
