@@ -54,7 +54,8 @@ top-route:
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_route.odb
 
 top-final:
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # HAND-OFF VIEWS
 # GDS, netlist, SPEF and SDC are the flow's own results. Each corner's
