@@ -151,12 +151,13 @@ $(LANE_STAMPS)/final.$(LANE_FINAL_KEY): | $(LANE_STAMPS)/route.$(LANE_ROUTE_KEY)
 lane-image: lane-final
 	klayout -zz -r scripts/layout_image.py -rd gds=$(LANE_RESULTS)/6_final.gds -rd out=runs/lane_routed.png
 
-# Each corner's view is written in a session with that corner alone.
+# Each corner's view is written in a session with that corner alone. The
+# typical view serves the top's power at TT.
 $(LANE_STAMPS)/abstract.$(LANE_ABSTRACT_KEY): | $(LANE_STAMPS)/final.$(LANE_FINAL_KEY)
 	rm -f $(LANE_STAMPS)/abstract.*
-	for corner in slow fast; do \
-	  $(LANE_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/deveron_lane/abstract.tcl \
-	    RUN_LOG_NAME_STEM=7_abstract_$$corner; \
+	for corner in slow fast typical; do \
+	  $(LANE_ORFS) CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
+	    run RUN_SCRIPT=$(CURDIR)/flow/deveron_lane/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner; \
 	done
 	touch $@
 
@@ -259,6 +260,7 @@ SIGNOFF_OUT := build/signoff
 
 signoff:
 	$(MAKE) lane-abstract
+	$(MAKE) top-final
 	$(MAKE) top-views
 	status=0; \
 	signoff run signoff/deveron_lane.toml -j 8 --out $(SIGNOFF_OUT)/deveron_lane --record || status=1; \

@@ -5,13 +5,13 @@ WIDTH = 480
 
 # GDS layer of each routing metal from M3 up, drawn bottom up in solid
 # colours, so that the upper layers' wires and the grid's straps stand out.
-# M2 and below would cover the die at this scale.
+# M2 and below, and a top's M7 over the lanes, would cover the die at this
+# scale.
 METALS = [
     ("M3", 30, 0xf4a582),
     ("M4", 40, 0x4daf4a),
     ("M5", 50, 0x377eb8),
     ("M6", 60, 0x984ea3),
-    ("M7", 70, 0xe41a1c),
 ]
 
 view = pya.LayoutView()

@@ -14,7 +14,7 @@ name = "fakeram_256x128"
 name = "deveron_lane"
 lef = "build/deveron_lane/results/asap7/deveron_lane/base/deveron_lane.lef"
 gds = "build/deveron_lane/results/asap7/deveron_lane/base/6_final.gds"
-lib = { slow = "build/deveron_lane/results/asap7/deveron_lane/base/deveron_lane_slow.lib", fast = "build/deveron_lane/results/asap7/deveron_lane/base/deveron_lane_fast.lib" }
+lib = { slow = "build/deveron_lane/results/asap7/deveron_lane/base/deveron_lane_slow.lib", typical = "build/deveron_lane/results/asap7/deveron_lane/base/deveron_lane_typical.lib", fast = "build/deveron_lane/results/asap7/deveron_lane/base/deveron_lane_fast.lib" }
 
 [[mode]]
 name = "func"

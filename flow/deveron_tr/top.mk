@@ -58,10 +58,10 @@ top-final:
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF and SDC are the flow's own results. Each corner's
+# After top-final. GDS, netlist, SPEF and SDC are the flow's own results. Each corner's
 # Liberty is written in a session with that corner alone, from the functional
 # constraints.
-top-views: top-final
+top-views:
 	for corner in slow fast; do \
 	  VIEW_SDC=$(CURDIR)/constraints/deveron_tr.func.sdc \
 	  $(TOP_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/abstract.tcl \
