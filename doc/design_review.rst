@@ -92,10 +92,14 @@ this table; one marked "planned" does not exist yet, and one marked
        its west macros are served from the north strip. A copy of the
        history in every lane was rejected, because the requirements place
        the broadcast at the top.
-     - Global route of the top without overflow, and the channel track count
-       from the floorplan check script, kept with the congestion map in
-       ``runs/``. Fails: a trial global route of the placed top overflows by
-       201,657 over rows S and A (run top-11, ``runs/top-11.rst``).
+     - Global route of the top without overflow, with the channel track
+       count (``make top-channel-tracks``) and the congestion map in
+       ``runs/top-19.rst``. The channels pass: column 0's upper channel
+       carries 390 nets on 736 tracks, and no band is over 55% used. The
+       route fails: 16,295 overflow is left in run top-19, in the climb
+       beside the hub to column 0 and across the notch. Most of the 231,547
+       of the earlier trials came from the router's view of the lanes
+       (``runs/top-18.rst``).
    * - 7
      - The stage budgets had been made with fast-corner flop numbers. At SS
        an RVT scan flop needs 91 ps from clock to output and 36 ps of setup.
@@ -121,8 +125,10 @@ this table; one marked "planned" does not exist yet, and one marked
        them. Ring flops sit on a chain of their own.
      - Skew and insertion delay in ``scripts/flat_timing.tcl`` on crossing
        pairs in both modes, and ``signoff`` slack for shift-mode hold at FF.
-       The lane passes both (run lane-9). The top's tree misses the
-       insertion and skew targets (runs top-13 to top-16).
+       The lane passes both (run lane-9). The routed top misses the
+       insertion and skew targets in flat timing (run top-19: lane ``clk``
+       flops up to 1,034 ps, skew within ``clk`` 672 ps), and its
+       sign-off fails shift-mode hold with the rest of its slack.
    * - 9
      - The top's grid used only M7 to M9, and each macro's 7.1 mA per rail
        enters through its M4 stripes. Using the platform's via resistances,
@@ -132,7 +138,9 @@ this table; one marked "planned" does not exist yet, and one marked
      - Each macro gets an M5/M6 mesh from its M4 stripes up to M7. Of the 3%
        drop, 0.5% goes to the lane and 2.5% to the top.
      - ``signoff`` ir on both levels, with the supply sources named. The
-       lane passes (run lane-9); the top has not run.
+       lane passes (run lane-9). The top's grid check passes, but its ir
+       check could not run, because its power check has no workload period
+       for ``ring_clk`` (run top-19).
    * - 10
      - Three ring writes leave the request toggle at 1. A lone ``rst_n``
        zeroed the edge detector on the ``clk`` side, which then replayed the

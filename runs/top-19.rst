@@ -160,3 +160,72 @@ channel, which the review had counted at 546 nets against about 527 usable
 tracks, carries 390 nets on 736 tracks, because its bank now stands in that
 stretch and the window arrives over the macro column. The overflow is in
 the vertical climbs beside the hub, not in the channels.
+
+Detailed route
+--------------
+
+The detailed router's first pass took 20 minutes at 12 threads and left
+73,954 violations::
+
+  [INFO DRT-0199]   Number of violations = 73954.
+  [INFO DRT-0267] cpu time = 03:39:46, elapsed time = 00:20:08, memory = 15678.14 (MB), peak = 18816.27 (MB)
+
+A run with six passes would have ended too late for a sign-off run in this
+session, so the flow stops after the second pass, which took 22 minutes and
+left 38,419::
+
+  [INFO DRT-0199]   Number of violations = 38419.
+  [INFO DRT-0267] cpu time = 04:04:44, elapsed time = 00:22:30, memory = 16978.38 (MB), peak = 20104.62 (MB)
+
+The whole route step took 47 minutes (20.6 GB at its peak). The violations
+are the router's count on a route that was stopped, not converged.
+
+Sign-off
+--------
+
+The top's first sign-off runs read the routed database and GDS of this run,
+in three parts so that they fitted the session: ``--only
+lock,design,bench,coverage,mutants,size``, then every layout, logic,
+timing and deck check (``-j 10``), then ``size`` and ``crossings`` again
+after two configuration fixes. The ``record`` check was not run. The
+verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, design, bench, coverage, mutants, size, gatesim (24 of 24),
+       equiv, structure, crossings, placement, macros, grid, parasitics,
+       corners, sdc, constrained, exceptions
+   * - fail
+     - slack, clocks, electrical, routing, rtl, lvs, power
+   * - could not run
+     - ir, which needs the workload's power
+   * - not applicable
+     - antenna (the kit has no antenna rules), frozen, rebuilt
+
+The worst lines::
+
+  fail setup/func/SS: -0.87777 ns, u_det/arm_idx[0] to u_phase.pilot_position[2]; 1710 of 23905 endpoints miss
+  fail hold/func/SS: -0.41879 ns, u_pilot.row_last[122] to u_pilot.buffer[0][377]/SI; 1364 of 23870 endpoints miss
+  fail recovery/func/SS: -0.27682 ns, rst_n to u_clk.u_rst_sync.stable/RESETN
+  fail port_skew/func/SS/clk: 0.26414 ns (at most 0.044445); 396 of 403 port registers over
+  fail slew/func/SS: 1810 pins over; worst u_coef2/_608_/SE 2.483 ns (at most 0.32)
+  fail random: 4096 differences from the RTL in 64 random runs of 20000 cycles: u_lane7/bcast_i[0] in cycle 0, ...
+  fail gds/cells: 1 cells differ between the GDS and the database: deveron_lane is not drawn as in its library
+  fail period/ring_clk: the workload test=workload runs ring_clk at 2 ns, and the mode func signs it off at 10 ns
+
+Two configuration faults were found and fixed on the way. The timing checks
+stopped at first because the lane had no typical view, which the power
+analysis at TT needs; ``make lane-abstract`` now writes one. The crossings
+check listed the ring write's handshake, its held address and data, and the
+two reset synchronizers with no ``[[crossing]]`` entry; the entries now name
+them, and the check passes.
+
+The mutant run left two control-logic survivors besides the two that were
+traced before (see the README): mutant 98, ``u_pilot.v_last`` stuck at 0 in
+the pilot buffer's wait logic, and mutant 110, ``~commit`` stuck at 1 in the
+phase controller's ``apply_next``. The check passed; they have not been
+examined.

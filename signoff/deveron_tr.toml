@@ -24,6 +24,34 @@ sdc = ["constraints/deveron_tr.func.sdc"]
 name = "shift"
 sdc = ["constraints/deveron_tr.shift.sdc"]
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk.u_rst_sync.meta", "u_clk.u_rst_sync.stable"]
+reason = "rst_n is asserted asynchronously and released through the clock unit's two-stage synchronizer (Deveron-TR interface specification, Clocks and resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_clk.u_ring_rst_sync.meta", "u_clk.u_ring_rst_sync.stable"]
+reason = "ring_rst_n is asserted asynchronously and released through its own synchronizer in the ring_clk domain (Deveron-TR interface specification, Clocks and resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk.u_ring_rst_sync.stable"]
+reason = "the clk side keeps a copy of the ring reset, asserted asynchronously and released through a clk synchronizer, so that it follows the request toggle and writes nothing while the ring is in reset (Deveron-TR interface specification, Ring)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req_toggle", "u_set.ack_toggle", "u_set.result"]
+reason = "the ring write's request and acknowledge toggles and the write result cross through synchronizers; the result settles one clk cycle before the acknowledge toggle (Deveron-TR interface specification, Ring)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.write_data", "u_ring.write_addr"]
+reason = "the ring node holds a write's address and data unchanged from before the request toggle flips until the acknowledge returns, and the clk side loads them only on the synchronized toggle's change (Deveron-TR interface specification, Ring)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
