@@ -210,9 +210,10 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - the router's view of the lanes: 231,547 overflow, 44,567 on the
        routing view (``top-18.rst``)
    * - top-19
-     - TOP19STAGE
-     - -90.1 placed, -755.1 after the tree's repair
-     - 17 placed, 1,898 after the tree
+     - 6, GDS and sign-off (route stopped after two passes, 38,419
+       violations)
+     - -90.1 placed, -755.1 after the tree, -877.8 at sign-off
+     - 17 placed, 1,898 after the tree, 1,710 at sign-off
      - banks 1 and 2 in the spine, lanes' own clk_div2 gate, global route
        16,295 overflow (``top-19.rst``)
 
