@@ -198,11 +198,13 @@ verdicts:
    * - pass
      - lock, design, bench, coverage, mutants, size, gatesim (24 of 24),
        equiv, structure, crossings, placement, macros, grid, parasitics,
-       corners, sdc, constrained, exceptions
+       corners, sdc, constrained, exceptions, levels
    * - fail
-     - slack, clocks, electrical, routing, rtl, lvs, power
+     - slack, clocks, electrical, routing, rtl, drc, lvs, power
    * - could not run
-     - ir, which needs the workload's power
+     - ir, which needs the workload's power, and goals, whose bench
+       figures (7,000 symbols per 1,000 clk and a latency of 16 clk
+       cycles, both within their goals) were measured in the other part
    * - not applicable
      - antenna (the kit has no antenna rules), frozen, rebuilt
 
@@ -216,6 +218,8 @@ The worst lines::
   fail random: 4096 differences from the RTL in 64 random runs of 20000 cycles: u_lane7/bcast_i[0] in cycle 0, ...
   fail gds/cells: 1 cells differ between the GDS and the database: deveron_lane is not drawn as in its library
   fail period/ring_clk: the workload test=workload runs ring_clk at 2 ns, and the mode func signs it off at 10 ns
+  fail rule/M4.W.3: 6768 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+  note: the deck ran on 212 of the die's 1056 windows
 
 Two configuration faults were found and fixed on the way. The timing checks
 stopped at first because the lane had no typical view, which the power
