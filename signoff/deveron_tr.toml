@@ -24,6 +24,12 @@ sdc = ["constraints/deveron_tr.func.sdc"]
 name = "shift"
 sdc = ["constraints/deveron_tr.shift.sdc"]
 
+# POWER
+# The workload run clocks the ring at 2 ns to save simulated time; for power
+# it runs at the function mode's 10 ns.
+[power]
+workload = "test=workload +ring_ns=10"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
