@@ -226,7 +226,11 @@ stopped at first because the lane had no typical view, which the power
 analysis at TT needs; ``make lane-abstract`` now writes one. The crossings
 check listed the ring write's handshake, its held address and data, and the
 two reset synchronizers with no ``[[crossing]]`` entry; the entries now name
-them, and the check passes.
+them, and the check passes. The power check found that the workload run
+clocks ``ring_clk`` at 2 ns where the function mode signs it off at 10 ns.
+Run at 10 ns (``power.workload``), the workload stopped on the bench's
+watchdog at ``clk`` cycle 90,090 with its ring writes unfinished, so power
+and ir remain open until the watchdog allows the slower ring.
 
 The mutant run left two control-logic survivors besides the two that were
 traced before (see the README): mutant 98, ``u_pilot.v_last`` stuck at 0 in
