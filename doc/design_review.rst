@@ -139,8 +139,8 @@ this table; one marked "planned" does not exist yet, and one marked
        drop, 0.5% goes to the lane and 2.5% to the top.
      - ``signoff`` ir on both levels, with the supply sources named. The
        lane passes (run lane-9). The top's grid check passes, but its ir
-       check could not run, because its power check has no workload period
-       for ``ring_clk`` (run top-19).
+       check could not run, because the power workload with ``ring_clk`` at
+       the function mode's 10 ns stops on the bench's watchdog (run top-19).
    * - 10
      - Three ring writes leave the request toggle at 1. A lone ``rst_n``
        zeroed the edge detector on the ``clk`` side, which then replayed the
