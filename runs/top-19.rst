@@ -232,6 +232,14 @@ Run at 10 ns (``power.workload``), the workload stopped on the bench's
 watchdog at ``clk`` cycle 90,090 with its ring writes unfinished, so power
 and ir remain open until the watchdog allows the slower ring.
 
+The lane cell fails lvs and drc (``gds/cells``) because the flow's GDS
+merge reads the lane's GDS after the platform's, and its copies of the
+standard cells are added to the platform's cells, so every standard cell
+has its shapes twice (46,027 shapes on layer 1 in the lane's own GDS,
+92,054 in the top's). A top GDS with the lane left empty, and one merged
+from a copy of the lane's GDS with empty standard cells, were tried with
+``--only lvs`` and differ as well, so the merge stays as it was.
+
 The mutant run left two control-logic survivors besides the two that were
 traced before (see the README): mutant 98, ``u_pilot.v_last`` stuck at 0 in
 the pilot buffer's wait logic, and mutant 110, ``~commit`` stuck at 1 in the
