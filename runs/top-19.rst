@@ -6,7 +6,11 @@ in the spine (``regions.tcl``), built its tree with the lanes' ``clk_div2``
 pins on a gate of their own (``clock.tcl``), and took it through the global
 route on the lane's routing view (``groute.tcl``, run top-18) to detailed
 routing and GDS. Placement and the tree ran at 6 threads, the route stages
-at 12.
+at 12. The placement, tree and global route are those of the flow at commit
+ec5b8f3; the detailed route and the finish were run at c9563ac, whose flow
+differs only in those stages. The sign-off configuration's lane typical
+view came with 5d786d7, its crossing entries with cb15945 and its power
+workload with f03eee8.
 
 Placement
 ---------

@@ -164,6 +164,6 @@ export SKIP_ANTENNA_REPAIR = 1
 # sum; 26,994 after 15), and later passes took up to 5 minutes each.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The detailed router stops after its second pass, to bound the top's route
-# time: on top-19 the first pass took about 17 minutes and left about 50,000
-# violations. What is left stands in the sign-off's routing check.
+# time: on top-19 the first pass took 20 minutes and left 73,954 violations.
+# What is left stands in the sign-off's routing check.
 export DETAILED_ROUTE_END_ITERATION = 1

@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-replace top-check top-report top-image \
-  top-cts top-grt top-route top-final top-views top-routed-image top-congestion-map
+  top-cts top-grt top-route top-final top-views top-routed-image top-congestion-map top-channel-tracks
 
 # LANE VIEWS
 # Written from the lane flow's latest database until its own abstract exists.
