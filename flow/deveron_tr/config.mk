@@ -31,9 +31,12 @@ else
 endif
 export ADDITIONAL_LEFS = $(RAM_LEF) $(LANE_LEF)
 export ADDITIONAL_LIBS = $(RAM_LIB) $(LANE_SLOW_LIB)
-# The lane's layout joins the top's GDS; the macros have none (the platform
-# lets fakeram cells stand empty).
-export ADDITIONAL_GDS = $(wildcard $(LANE_VIEWS)/6_final.gds)
+# The flow's merge leaves the lane's cell empty, and make top-gds puts the
+# lane's own GDS in it. Merged by cell name, the lane's GDS drew every
+# standard cell twice and widened the M4 of its VIA45_1_2_58_58 to that of
+# the top's via of the same name. The macros have no GDS.
+export ADDITIONAL_GDS =
+export GDS_ALLOW_EMPTY = fakeram.*|deveron_lane
 
 # SOURCES
 export SYNTH_HDL_FRONTEND = slang

@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-replace top-check top-report top-image \
-  top-cts top-grt top-route top-final top-views top-routed-image top-congestion-map top-channel-tracks
+  top-cts top-grt top-route top-final top-gds top-views top-routed-image top-congestion-map top-channel-tracks
 
 # LANE VIEWS
 # Written from the lane flow's latest database until its own abstract exists.
@@ -55,12 +55,23 @@ top-route:
 
 top-final:
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(MAKE) --no-print-directory top-gds
+
+# GDS
+# The flow's merge draws the top with the lane's cell empty (config.mk), and
+# the lane's own GDS goes in after it, cell for cell.
+TOP_LANE_GDS ?= $(CURDIR)/build/deveron_lane/results/asap7/deveron_lane/base/6_final.gds
+
+top-gds:
+	$(TOP_ORFS) do-gds
+	klayout -zz -r scripts/merge_blocks.py -rd in_gds=$(TOP_RESULTS)/6_1_merged.gds \
+	  -rd blocks=$(TOP_LANE_GDS) -rd out_gds=$(TOP_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
-# After top-final. GDS, netlist, SPEF and SDC are the flow's own results. Each corner's
-# Liberty is written in a session with that corner alone, from the functional
-# constraints.
+# After top-final. The GDS is top-gds's, and netlist, SPEF and SDC are the
+# flow's own results. Each corner's Liberty is written in a session with that
+# corner alone, from the functional constraints.
 top-views:
 	for corner in slow fast; do \
 	  VIEW_SDC=$(CURDIR)/constraints/deveron_tr.func.sdc \
