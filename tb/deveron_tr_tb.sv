@@ -3,7 +3,7 @@ module deveron_tr_tb;
   import deveron_pkg::*;
   import deveron_tb_pkg::*;
 
-  localparam int MAX_CYCLES = 262144;
+  localparam int MAX_CYCLES = 524288;
   localparam int MAX_STIM = 8192;
   localparam int MAX_SYMBOLS = 65536;
   localparam int MAX_EST = 256;
@@ -52,6 +52,7 @@ module deveron_tr_tb;
 
   real period_ns = 0.8889;
   real ring_period_ns = 10.0;
+  bit ring_locked = 1'b0;            // ring_clk follows clk with a fixed delay, one edge per clk cycle
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   int cycle = 0;
@@ -62,10 +63,20 @@ module deveron_tr_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The ring clock starts off the clk grid and keeps its own period
+  // The ring clock starts off the clk grid and keeps its own period. Locked to clk, it makes the
+  // crossing's delay the same for every write, so that a commit can be aimed at one clk cycle.
   initial begin
     #(0.31);
-    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      if (ring_locked) begin
+        @(posedge clk);
+        #(period_ns * 0.3) ring_clk = 1'b1;
+        #(period_ns * 0.4) ring_clk = 1'b0;
+      end
+      else begin
+        #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+      end
+    end
   end
 
   always @(posedge clk)
@@ -157,7 +168,9 @@ module deveron_tr_tb;
   event ring_done;
   bit rst_request = 1'b0;
   bit sync_request = 1'b0;
-  int traffic_mode = 0;              // 0 idle, 1 random, 2 case stimulus, 3 pilot tone, 4 scaled random
+  int traffic_mode = 0;              // 0 idle, 1 random, 2 case stimulus, 3 pilot tone, 4 scaled random, 5 replay
+  bit replay_rows = 1'b0;            // mode 5 repeats its rows after each reset until the pilot row
+  int replay_set = 0;                // which set of rows mode 5 repeats
   real tone_delay = 0.0;             // timing of the tone, in samples
   longint tone_sample = 0;
   int valid_percent = 100;
@@ -228,6 +241,7 @@ module deveron_tr_tb;
   int pilot_flag_cycle = -1;         // cycle in which frm_est_valid_o must show
   int corrections_applied = 0;
   int corrections_back = 0;
+  int corrections_discarded = 0;
   int lane_use [9];                  // cycles by number of symbols issued
   int saturated = 0;                 // expected symbols with I or Q at a rail
   int edge_sums = 0;                 // lane 7 sums placed on a rounding step
@@ -244,6 +258,13 @@ module deveron_tr_tb;
   bit window_open = 1'b0;
   int window_new_bank = 0;
   bit window_seen_new [MAX_WINDOWS];
+  int window_last_old [MAX_WINDOWS];   // last cycle whose symbols showed the old bank
+  int window_first_new [MAX_WINDOWS];  // first cycle whose symbols showed the new bank
+
+  // Commit aimed at a set cycle, with the ring locked to clk
+  int commit_latency = -1;           // clk cycles from sending the frame to the first cycle under the commit
+  int commit_cycle = -1;             // first phase controller cycle under the aimed commit
+  int commit_bank = 0;
 
   typedef struct {
     logic [1:0][15:0] value;
@@ -349,8 +370,11 @@ module deveron_tr_tb;
         coef_model[b][p] = '0;
         coef_known[b][p] = 1'b0;
       end
-    for (int w = 0; w < MAX_WINDOWS; w++)
+    for (int w = 0; w < MAX_WINDOWS; w++) begin
       window_seen_new[w] = 1'b0;
+      window_last_old[w] = -1;
+      window_first_new[w] = MAX_CYCLES;
+    end
     for (int i = 0; i < 20; i++)
       latency_histogram[i] = 0;
     for (int i = 0; i < 9; i++)
@@ -391,6 +415,21 @@ module deveron_tr_tb;
       ref_row_cycle[1] = ref_row_cycle[2];
       ref_row_cycle[2] = c;
     end
+    // commit aimed at this cycle
+    if (c + 1 == commit_cycle) begin
+      ref_bank = commit_bank;
+      pilot_state = 0;
+      if (ref_corr_pending) begin
+        ref_corr_pending = 1'b0;
+        corrections_discarded++;
+        if (busy_state != 0) begin
+          busy_state = 2;
+          busy_deadline = div4_index + 3;
+        end
+        $display("cycle %0d: correction %0d discarded by the commit", c + 1, ref_corr);
+      end
+    end
+
     // pending correction: forward always, back only after a cycle with samples
     p = ref_pos;
     if (ref_corr_pending && (ref_corr >= 0 || ref_v_prev)) begin
@@ -558,6 +597,12 @@ module deveron_tr_tb;
     end
     if (entry.window != 0 && bank == entry.new_bank && entry.value[1 - bank] !== value)
       window_seen_new[entry.window] = 1'b1;
+    if (entry.window != 0 && entry.value[0] !== entry.value[1]) begin
+      if (bank == entry.new_bank && entry.pc_cycle < window_first_new[entry.window])
+        window_first_new[entry.window] = entry.pc_cycle;
+      if (bank != entry.new_bank && entry.pc_cycle > window_last_old[entry.window])
+        window_last_old[entry.window] = entry.pc_cycle;
+    end
     if (entry.allowed != 2'b11 || entry.value[0] !== entry.value[1])
       bank_used[bank]++;
     void'(expected_q.pop_front());
@@ -994,6 +1039,35 @@ module deveron_tr_tb;
     return pilot_state == 1 && 16'(pilot_index_armed - 16'(ref_index)) < 16'd40;
   endfunction
 
+  // Rows that repeat after each reset, counted from the first row taken
+  function automatic logic [127:0] replay_row(int line);
+    logic [31:0] state;
+    logic [127:0] row;
+    state = 32'h9e3779b9 * 32'(line + 1 + 65536 * replay_set);
+    for (int w = 0; w < 4; w++) begin
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      row[32 * w +: 32] = state;
+    end
+    return row;
+  endfunction
+
+  // The armed pilot symbol is issued in the next phase controller cycle, given a row with new samples
+  function automatic bit pilot_in_next_row();
+    longint p;
+    int n;
+    if (pilot_state != 1)
+      return 1'b0;
+    p = ref_pos;
+    if (ref_corr_pending && (ref_corr >= 0 || ref_v_prev))
+      p = ref_pos + ref_corr;
+    n = 0;
+    while (n < 9 && p + longint'(n) * ref_ratio < (longint'(8) << 20))
+      n++;
+    return 16'(pilot_index_armed - 16'(ref_index)) < 16'(n);
+  endfunction
+
   // Exact sum of one lane, component 1 for I and 0 for Q
   function automatic longint lane_sum(logic [383:0] window, int offset, logic [127:0] coef, int component);
     longint sum;
@@ -1136,6 +1210,14 @@ module deveron_tr_tb;
           if (!tone_due())
             data = rounding_edge_row(data);
         end
+      end
+      5: begin
+        // the row that enters with the pilot symbol is the first one after the captured row
+        valid = 1'b1;
+        if (replay_rows && !reset_cycle[c] && pilot_in_next_row())
+          replay_rows = 1'b0;
+        if (replay_rows && c >= leave_cycle)
+          data = replay_row(c - leave_cycle);
       end
       2: begin
         line = c - case_start;
@@ -2005,6 +2087,113 @@ module deveron_tr_tb;
     ring_read(status);
     if (status !== 16'h0008)
       fail($sformatf("ring status %h at the end, expected 0008", status));
+
+    commits_at_estimates();
+    repeated_single_row_pilots();
+  endtask
+
+  // A bank swap shows in the symbols the first cycle under the commit, and so the crossing's delay
+  task automatic measure_commit_latency();
+    int sent;
+    @(cycle_done);
+    if (ring_queue.size() != 0 || !ring_locked)
+      fail("bench: the commit delay is measured on an idle, locked ring");
+    sent = cycle;
+    reg_write(ADDR_BANK_SEL, 16'(1 - ref_bank));
+    wait_cycles(40);
+    if (window_first_new[window_id] >= MAX_CYCLES || window_last_old[window_id] + 1 != window_first_new[window_id])
+      fail($sformatf("bench: the first cycle under the commit is not known, old bank up to %0d, new from %0d",
+                     window_last_old[window_id], window_first_new[window_id]));
+    commit_latency = window_first_new[window_id] - sent;
+    $display("cycle %0d: a commit sent in cycle %0d took effect in cycle %0d", cycle, sent, window_first_new[window_id]);
+  endtask
+
+  // Commit to the other bank, sent so that the given cycle is the first under it
+  task automatic commit_at(int first_cycle);
+    int send;
+    send = first_cycle - commit_latency;
+    if (commit_latency < 0 || cycle >= send || ring_queue.size() != 0 || !ring_locked)
+      fail("bench: an aimed commit cannot be sent in time");
+    while (cycle < send)
+      @(cycle_done);
+    commit_bank = 1 - ref_bank;
+    commit_cycle = first_cycle;
+    ring_send(16'h0000, ADDR_BANK_SEL, 16'(commit_bank));
+    ring_writes++;
+    ring_wait_result(0, "aimed commit");
+  endtask
+
+  // Commits that meet an estimate. One whose first cycle would apply the correction discards it, and one a
+  // cycle later leaves it applied. The bank swap of each shows the cycle in which it took effect.
+  task automatic commits_at_estimates();
+    int flag_cycle;
+    int estimates_before;
+    int discards_before;
+    int discarded;
+    int applied;
+    ring_locked = 1'b1;
+    start_traffic(100);
+    wait_cycles(20);
+    measure_commit_latency();
+    discarded = 0;
+    applied = 0;
+    for (int i = 0; i < 12 && (discarded < 2 || applied < 2); i++) begin
+      estimates_before = est_seen;
+      discards_before = corrections_discarded;
+      pilot_request(16'(ref_index + 300), REQ_ARMED);
+      while (!(pilot_state == 4 && pilot_edges_left == 10))
+        @(cycle_done);
+      flag_cycle = cycle + 41;
+      commit_at(flag_cycle + 1 + i % 2);
+      while (est_seen == estimates_before)
+        @(cycle_done);
+      wait_cycles(40);
+      if (ref_corr != 0 && corrections_discarded > discards_before)
+        discarded++;
+      if (ref_corr != 0 && corrections_discarded == discards_before)
+        applied++;
+    end
+    ring_locked = 1'b0;
+    $display("aimed commits: %0d nonzero corrections discarded, %0d applied", discarded, applied);
+    if (discarded < 2 || applied < 2)
+      fail("bench: too few nonzero corrections met a commit");
+  endtask
+
+  // Pilots of one row on rows that repeat after each reset. The estimate depends on the captured row and
+  // the pilot's position alone, so every one agrees, while the rows after it differ. The pilot is the
+  // first symbol of its cycle, so that its row lies inside the detector's window, and the last run
+  // repeats other rows, which must change the estimate.
+  task automatic repeated_single_row_pilots();
+    logic [7:0] first_estimate;
+    logic [7:0] estimate;
+    int estimates_before;
+    for (int i = 0; i < 4; i++) begin
+      assert_reset();
+      traffic_mode = 5;
+      replay_rows = 1'b1;
+      replay_set = (i == 3) ? 1 : 0;
+      wait_cycles(20);
+      release_reset();
+      reg_write(ADDR_PILOT_CFG, 16'h0001);
+      reg_write(ADDR_BANK_SEL, 16'h0000);
+      acknowledge_restart();
+      estimates_before = est_seen;
+      pilot_request(16'd2002, REQ_ARMED);
+      while (est_seen == estimates_before)
+        @(cycle_done);
+      if (replay_rows)
+        fail("bench: the repeated rows did not stop at the pilot");
+      estimate = est_file[est_seen - 1];
+      $display("cycle %0d: estimate %0d on row set %0d", cycle, $signed(estimate), replay_set);
+      if (i == 0)
+        first_estimate = estimate;
+      else if (i < 3 && estimate !== first_estimate)
+        fail($sformatf("estimate %0d on the repeated row, expected %0d as after the first reset",
+                       $signed(estimate), $signed(first_estimate)));
+      else if (i == 3 && estimate === first_estimate)
+        fail("bench: the estimate does not depend on the captured row");
+      wait_cycles(40);
+    end
   endtask
 
   // Ring reset at a set time after a ring edge, so that it can fall while a write crosses
@@ -2243,6 +2432,8 @@ module deveron_tr_tb;
 
   initial begin
     int watchdog_us;
+    real watchdog_ns;
+    real ring_own_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("case=%s", case_name));
@@ -2258,11 +2449,18 @@ module deveron_tr_tb;
       watchdog_us = 80;
     if (test_name == "random_lanes")
       watchdog_us = 200;
+    ring_own_ns = ring_period_ns;
     void'($value$plusargs("ring_ns=%f", ring_period_ns));
+
+    // The limits hold for each run's own ring clock. A slower ring stretches the register loads, which take
+    // most of a run that loads a bank, so the limit grows in proportion.
+    watchdog_ns = real'(watchdog_us) * 1000.0;
+    if (ring_period_ns > ring_own_ns)
+      watchdog_ns *= ring_period_ns / ring_own_ns;
     fork
       begin
-        #(real'(watchdog_us) * 1000.0);
-        fail("watchdog");
+        #(watchdog_ns);
+        fail($sformatf("watchdog at %0.0f us", watchdog_ns / 1000.0));
       end
     join_none
 
