@@ -138,7 +138,11 @@ module pilot_buf (
     end
   end
 
-  assign capture_busy = waiting | capturing;
+  // The busy flag leaves out the last row's take, so that the detector's
+  // arm decision rests on registers alone. A take in the hit's own cycle
+  // falls while the detector is still armed, and any later one while
+  // waiting or capturing is set.
+  assign capture_busy = waiting | capturing | captured;
   assign capture_done = captured | finish;
 
   // SAMPLE READ

@@ -100,7 +100,7 @@ module timing_det (
   logic        refuse_busy;
 
   assign current = epoch == epoch_seen;
-  assign in_progress = armed | capture_busy | capture_done | corr_pending | ((running | due | corr_req) & current);
+  assign in_progress = armed | capture_busy | corr_pending | ((running | due | corr_req) & current);
   assign judge = request & (tick != tick_seen);
   assign passed = request_idx[15] ^ sym_idx[15] ^ !at_or_after(request_idx[14:0], sym_idx[14:0]);
   assign refuse_busy = in_progress | commit;
