@@ -455,7 +455,11 @@ edge, and the phase controller applies it, as described above, from the cycle
 after that.
 
 A commit of new settings (``BANK_SEL`` write) discards a capture or estimate
-in progress and a pending correction, and clears the busy bit.
+in progress and a pending correction, and clears the busy bit. A correction
+that the phase controller has not applied by the first cycle under the new
+settings is discarded, even where it would have been applied in that cycle.
+An estimate flag launched at the commit's own ``clk_div4`` edge still
+appears on ``frm_est_valid_o``.
 
 Restart flag
 ~~~~~~~~~~~~
