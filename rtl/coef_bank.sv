@@ -46,17 +46,33 @@ module coef_bank (
     bank <= rd_bank;
   end
 
+  // WRITE BUS
+  // Registered here, beside the macros, because the bus runs from the hub to
+  // the farthest column. The write address leaves the hub one cycle later to
+  // match.
+  logic        part_valid;
+  logic [2:0]  part;
+  logic        part_bank;
+  logic [15:0] part_data;
+
+  always_ff @(posedge clk) begin
+    part_valid <= cw_valid;
+    part <= cw_part;
+    part_bank <= cw_bank;
+    part_data <= cw_data;
+  end
+
   // WRITE ASSEMBLY
   for (genvar p = 0; p < 8; p++) begin : g_part
     always_ff @(posedge clk) begin
-      if ((cw_valid & ~cw_bank & (cw_part == 3'(p))) | test_mode) begin
-        word_a[p] <= cw_data;
+      if ((part_valid & ~part_bank & (part == 3'(p))) | test_mode) begin
+        word_a[p] <= part_data;
       end
     end
 
     always_ff @(posedge clk) begin
-      if ((cw_valid & cw_bank & (cw_part == 3'(p))) | test_mode) begin
-        word_b[p] <= cw_data;
+      if ((part_valid & part_bank & (part == 3'(p))) | test_mode) begin
+        word_b[p] <= part_data;
       end
     end
   end

@@ -92,6 +92,7 @@ module phase_ctrl
   logic [23:0]                  pilot_position;  // c_k of the lane that symbol P would take
   logic                         write_a;
   logic                         write_b;
+  logic [7:0]                   write_phase;
 
   // STEP REGISTERS
   // New settings reach the loop in the second cycle after the commit edge.
@@ -301,9 +302,21 @@ module phase_ctrl
 
   // COEFFICIENT ADDRESSES
   // Reads go to the active bank and writes to the other one, so the two never
-  // load the same register in one cycle.
-  assign write_a = cw_valid & (cw_part == 3'd7) & ~cw_bank;
-  assign write_b = cw_valid & (cw_part == 3'd7) & cw_bank;
+  // load the same register in one cycle. Each bank registers the write bus
+  // once more beside its macros, so the write leaves here one cycle later too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_a <= 1'b0;
+      write_b <= 1'b0;
+    end else begin
+      write_a <= cw_valid & (cw_part == 3'd7) & ~cw_bank;
+      write_b <= cw_valid & (cw_part == 3'd7) & cw_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_phase <= cw_phase;
+  end
 
   for (genvar k = 0; k < LANES; k++) begin : g_addr
     always_ff @(posedge clk) begin
@@ -313,7 +326,7 @@ module phase_ctrl
       end else begin
         we_a[k] <= write_a;
         if (write_a) begin
-          addr_a[k] <= cw_phase;
+          addr_a[k] <= write_phase;
         end else if ((issued[k] & ~bank_read) | test_mode) begin
           addr_a[k] <= position[k][19:12];
         end
@@ -327,7 +340,7 @@ module phase_ctrl
       end else begin
         we_b[k] <= write_b;
         if (write_b) begin
-          addr_b[k] <= cw_phase;
+          addr_b[k] <= write_phase;
         end else if ((issued[k] & bank_read) | test_mode) begin
           addr_b[k] <= position[k][19:12];
         end
