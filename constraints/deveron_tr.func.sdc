@@ -123,3 +123,9 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_c
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# A write's address and data change no later than its request toggle, and the
+# settings load them three clk edges after the toggle's first synchronizer
+# flop samples it. They are bounded to two clk periods, which leaves one
+# period of margin.
+set_max_delay 1777.8 -ignore_clock_latency -from [get_cells {u_ring.write_addr* u_ring.write_data*}] -to [get_clocks clk]
