@@ -70,6 +70,104 @@ proc slow_mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
 }
 
+# GATED BRANCHES
+# The tree builder takes each load-enable gate as one sink and builds the
+# gate's own tree below it, so the registers behind a gate stood one to
+# seven stages after the free registers of their clock, the pilot buffer's
+# rows 310 ps after. Each gate's clock pin moves up the tree, to the net whose
+# arrival brings the gate's registers closest to the free registers' mean.
+# A second round corrects for the wires that the first one added.
+proc slow_arrival { pin } {
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    return [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return ""
+}
+
+proc first_gate { net } {
+  while { 1 } {
+    set inst [driver_of $net]
+    if { $inst == "" } {
+      return ""
+    }
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    set input [clock_input $inst]
+    if { $input == "" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+proc is_unit_gate { gate } {
+  return [expr { [string match u_clk.* [$gate getName]] || [string match clone_* [$gate getName]] }]
+}
+
+for { set round 1 } { $round <= 2 } { incr round } {
+  set behind [dict create]
+  set free [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set time [sta::time_sta_ui [dict get $corners slow]]
+      set gate [first_gate [[sta::sta_to_db_pin $pin] getNet]]
+      if { $gate == "" || [is_unit_gate $gate] } {
+        dict lappend free $clock $time
+      } else {
+        dict lappend behind [$gate getName] [list $clock $time]
+      }
+    }
+  }
+
+  set moved 0
+  dict for {name entries} $behind {
+    set times {}
+    foreach entry $entries {
+      lassign $entry clock time
+      lappend times $time
+    }
+    set late [expr { [slow_mean $times] - [slow_mean [dict get $free $clock]] }]
+    set arrival [slow_arrival [get_pins $name/CLK]]
+    if { $late < 30.0 || $arrival == "" } {
+      continue
+    }
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set best [$clock_pin getNet]
+    set best_error $late
+    set net $best
+    while { 1 } {
+      set driver [driver_of $net]
+      if { $driver == "" } {
+        break
+      }
+      set upper [slow_arrival [get_pins [$driver getName]/[[[$net getFirstOutput] getMTerm] getName]]]
+      if { $upper == "" } {
+        break
+      }
+      set error [expr { abs($arrival - $late - $upper) }]
+      if { $error < $best_error } {
+        set best $net
+        set best_error $error
+      }
+      if { [string match ICG* [[$driver getMaster] getName]] || $upper < $arrival - $late } {
+        break
+      }
+      set net [[clock_input $driver] getNet]
+    }
+    if { $best != [$clock_pin getNet] } {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr moved
+    }
+  }
+  utl::info FLW 921 "round $round: $moved of [dict size $behind] load-enable gates moved up the tree"
+  estimate_parasitics -placement
+  repair_clock_nets
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # DIVIDED CLOCKS
 # The tree builder balances each net's own loads only, so clk_div2 and
 # clk_div4, whose trees are shallower, stood about 400 ps ahead of clk at the
@@ -147,12 +245,11 @@ foreach entry $::macro_clock_pins {
 }
 
 # LANE CLOCK PINS
-# Each lane pin joins its clock's tree as many stages above the nearest
-# register of the top as the lane's own latency takes at the slow corner, a
-# stage being a buffer of about 31 ps, so that the lane's registers and the
-# top's stand together. The climb stops at the gate's own net where the
-# branch is shallower, as it did for every lane pin in run top-16. The
-# clk_div2 pins join their own gate's net (above).
+# Each lane's clk pin joins the tree above the nearest register of the top,
+# at the net whose arrival at the slow corner comes closest to the top's
+# registers' mean less the lane's own latency, so that the lane's registers
+# and the top's stand together. The clk_div2 pins join their own gate's net
+# (above).
 set lane_latency {}
 set report [open [file join $::env(LANE_REPORTS) lane_6_final.rpt]]
 while { [gets $report line] >= 0 } {
@@ -167,15 +264,35 @@ foreach clock {clk clk_div2} {
   }
 }
 
-proc climb { net stages } {
-  for { set k 0 } { $k < $stages } { incr k } {
-    set inst [driver_of $net]
-    if { $inst == "" || [string match ICG* [[$inst getMaster] getName]] } {
+set times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  lappend times [sta::time_sta_ui [dict get $corners slow]]
+}
+set lane_target [expr { [slow_mean $times] - [dict get $lane_latency clk] }]
+
+proc tap_near { net target } {
+  set best $net
+  set best_error ""
+  while { 1 } {
+    set driver [driver_of $net]
+    if { $driver == "" } {
       break
     }
-    set net [[clock_input $inst] getNet]
+    set arrival [slow_arrival [get_pins [$driver getName]/[[[$net getFirstOutput] getMTerm] getName]]]
+    if { $arrival == "" } {
+      break
+    }
+    set error [expr { abs($arrival - $target) }]
+    if { $best_error == "" || $error < $best_error } {
+      set best $net
+      set best_error $error
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] || $arrival < $target } {
+      break
+    }
+    set net [[clock_input $driver] getNet]
   }
-  return $net
+  return $best
 }
 
 foreach entry $::lane_clock_pins {
@@ -184,12 +301,12 @@ foreach entry $::lane_clock_pins {
   set box [$pin getBBox]
   lassign [nearest_register [dict get $registers $clock] \
     [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]] best distance
-  set stages [expr { int([dict get $lane_latency $clock] / 31.0 + 0.5) }]
-  set tap [expr { $clock == "clk_div2" ? $::lane_div2_net : [climb $best $stages] }]
+  set tap [expr { $clock == "clk_div2" ? $::lane_div2_net : [tap_near $best $lane_target] }]
   $pin connect $tap
-  utl::info FLW 914 [format "%s/%s on %s, %d stages above the register net %s %.1f um away" \
-    $name $clock [$tap getName] $stages [$best getName] [expr { double($distance) / $dbu }]]
+  utl::info FLW 914 [format "%s/%s on %s, above the register net %s %.1f um away" \
+    $name $clock [$tap getName] [$best getName] [expr { double($distance) / $dbu }]]
 }
+utl::info FLW 916 [format "lane clk pins aimed at %.1f ps at the slow corner" $lane_target]
 
 # The lane pins reach back to the gates' own nets, which then span the die,
 # so their long wires get buffers.
@@ -203,11 +320,14 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # REPAIR AFTER THE TREE
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-# Setup only, and bounded, because a repair against a skewed tree stalls:
-# top-16's and top-19's made no progress in 1,200 moves, and top-19's hold
-# repair had taken back 8% of its 3,561 endpoints' negative slack in 1,650
-# moves. Hold waits for a balanced tree.
+# Both repairs are bounded, because a repair against a skewed tree stalls:
+# top-16's and top-19's setup repairs made no progress in 1,200 moves, and
+# top-19's hold repair took back 8% of its 3,561 endpoints' negative slack
+# in 1,650 moves. The hold buffers are held to 3% of the cells.
 repair_timing_helper -setup -skip_gate_cloning -max_iterations 1500
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper -hold -max_buffer_percent 3
 detailed_placement
 estimate_parasitics -placement
 top_arrivals 4_cts

@@ -129,16 +129,18 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placed.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # CLOCK TREE
-# RVT buffers, sized on M5's resistance. The macros' clock pins are off the
-# tree while it is built (tree.tcl); the hook after it hangs them on the
-# register tree, reads the constraints again and repairs timing (clock.tcl).
+# LVT buffers, sized on M5's resistance. With RVT buffers the top's clk
+# registers stood at 710 ps mean at the slow corner, with LVT at 566 ps
+# (run top-20). The macros' clock pins are off the tree while it is built
+# (tree.tcl); the hook after it hangs them on the register tree, reads the
+# constraints again and repairs timing (clock.tcl).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/tree.tcl
 # The builder's balancing by insertion delay put the top's registers near
 # 1.2 ns with the lanes on the tree (run top-13), and near 1 ns with them off
 # (run top-19), with chains of up to 17 delay buffers. It is left out, and
 # clock.tcl pads the divided clocks at their gates to clk's mean.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -89,6 +89,11 @@ proc unit_group { group patterns } {
 
 set ::claims [dict create]
 set order {hub comp north column0 column2}
+# The detector's arm registers go to the hub, with the phase controller's. The
+# arm decision reads the request in the north strip and the symbol index in
+# the hub, and its gates, placed in the hub, sent the refusal back north
+# (run top-20, -110 ps).
+unit_group hub {u_det/armed* u_det/refusal* u_det/tick_seen*}
 unit_group north {u_det/* u_pilot.* u_ring.*}
 unit_group column0 {u_bcast0/*}
 unit_group column2 {u_bcast2/*}

@@ -38,18 +38,18 @@ utl::info FLW 912 "[llength $::lane_clock_pins] lane clock pins taken off the tr
 
 # CLOCK UNIT GATES
 # The RTL's gate cell is the smallest. At the root of each tree it drove its
-# first buffer with a 364 ps edge at the slow corner (run top-9). The gates
-# also stand beside the clk pin: placed with the hub's logic, they were
-# reached through two wire buffers and a tree of their own, 354 ps after the
-# pin at the slow corner (run top-19).
+# first buffer with a 364 ps edge at the slow corner (run top-9). The tree
+# builder moves every clock gate to the middle of its registers, and took
+# these three up to 190 um from the clk pin, to the middle of the die and the
+# compactor, so that the pin reached them through 373 ps of wire buffers and
+# a tree of their own (run top-19). They are held where the placement put
+# them, beside the pin.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-set clk_pin [lindex [[[ord::get_db_block] findBTerm clk] getBPins] 0]
-set clk_box [$clk_pin getBBox]
-set gate_x [expr { [$clk_box xMax] + 2000 }]
-set gate_y [expr { ([$clk_box yMin] + [$clk_box yMax]) / 2 }]
 foreach name {u_clk.u_gate_clk.u_icg u_clk.u_gate_div2.u_icg u_clk.u_gate_div4.u_icg} {
   set gate [[ord::get_db_block] findInst $name]
   $gate swapMaster $gate_master
-  $gate setLocation $gate_x $gate_y
 }
 detailed_placement
+foreach name {u_clk.u_gate_clk.u_icg u_clk.u_gate_div2.u_icg u_clk.u_gate_div4.u_icg} {
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
