@@ -127,5 +127,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # A write's address and data change no later than its request toggle, and the
 # settings load them three clk edges after the toggle's first synchronizer
 # flop samples it. They are bounded to two clk periods, which leaves one
-# period of margin.
-set_max_delay 1777.8 -ignore_clock_latency -from [get_cells {u_ring.write_addr* u_ring.write_data*}] -to [get_clocks clk]
+# period of margin. The exception names their nets, because the scan swap
+# makes the registers anew.
+set_max_delay 1777.8 -ignore_clock_latency -from [get_clocks ring_clk] \
+  -through [get_nets {u_ring.write_addr* u_ring.write_data*}] -to [get_clocks clk]
