@@ -117,17 +117,12 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # RING CROSSING
 # Address and data stand still while a toggle crosses through two flops, in
-# each direction. Each crossing path is bounded to one clk period, with no
-# hold check.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# each direction, and change no later than the toggle. The settings load a
+# write three clk edges after the request toggle's first synchronizer flop
+# samples it, so the paths from ring_clk are bounded to two clk periods,
+# which leaves one period of margin whatever the toggle's own delay. The
+# acknowledge and the result return within one clk period. No hold check.
+set_max_delay 1777.8 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-
-# A write's address and data change no later than its request toggle, and the
-# settings load them three clk edges after the toggle's first synchronizer
-# flop samples it. They are bounded to two clk periods, which leaves one
-# period of margin. The exception names their nets, because the scan swap
-# makes the registers anew.
-set_max_delay 1777.8 -ignore_clock_latency -from [get_clocks ring_clk] \
-  -through [get_nets {u_ring.write_addr* u_ring.write_data*}] -to [get_clocks clk]

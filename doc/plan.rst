@@ -170,9 +170,11 @@ crossing register pairs are:
   ``phase_ctrl`` (``clk_div4`` to ``clk``)
 
 All of them are timed as synchronous paths. The ring crossing is the only
-asynchronous one. Its toggles and its held address and data are bounded by a
-maximum delay of one ``clk`` period, and each of these constraints carries its
-reason in the constraint file.
+asynchronous one. Its paths into ``clk`` are bounded by a maximum delay of
+two ``clk`` periods, because the settings load a held address and data three
+edges after the request toggle reaches its synchronizer. The paths back to
+``ring_clk`` are bounded by one ``clk`` period. Each of these constraints
+carries its reason in the constraint file.
 
 Every input port has a minimum input delay of 0, so the hold check at a port
 register sees the full insertion delay of its clock. The sample registers take
