@@ -258,12 +258,16 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff
 
+# The lane's sign-off runs beside the top's flow, which reads only its views.
 signoff:
 	$(MAKE) lane-abstract
-	$(MAKE) top-final
-	$(MAKE) top-views
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/deveron_lane.toml -j 8 --out $(SIGNOFF_OUT)/deveron_lane --record || status=1; \
+	signoff run signoff/deveron_lane.toml -j 3 --out $(SIGNOFF_OUT)/deveron_lane --record \
+	  > $(SIGNOFF_OUT)/deveron_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) top-final && $(MAKE) top-views || status=1; \
+	wait $$lane || status=1; \
+	cat $(SIGNOFF_OUT)/deveron_lane.log; \
 	signoff run signoff/deveron_tr.toml -j 8 --out $(SIGNOFF_OUT)/deveron_tr --record || status=1; \
 	for target in lane-check lane-check-fails scan-shift reset-x \
 	    top-floorplan-check top-floorplan-check-fails top-scan-shift \

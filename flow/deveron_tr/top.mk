@@ -54,6 +54,7 @@ top-route:
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_route.odb
 
 top-final:
+	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(MAKE) --no-print-directory top-gds
