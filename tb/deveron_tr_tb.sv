@@ -219,7 +219,7 @@ module deveron_tr_tb;
 
   logic [127:0] coef_model [2][256];
   bit coef_known [2][256];
-  logic [127:0] write_register = '0;
+  logic [127:0] write_register [2] = '{'0, '0};
 
   longint ref_pos = 0;
   longint ref_ratio = RATIO_DEFAULT;
@@ -275,6 +275,8 @@ module deveron_tr_tb;
     int window;
     int new_bank;
     int index;
+    int lane;
+    int phase;
   } expected_t;
 
   expected_t expected_q [$];
@@ -300,6 +302,7 @@ module deveron_tr_tb;
   int latency_histogram [20];
   int delivered_in_cycle [MAX_CYCLES];
   int bank_used [2];
+  string checking = "";              // what the symbols of this step of a run show, for the failure message
 
   // FRAMER MODEL
 
@@ -462,6 +465,8 @@ module deveron_tr_tb;
       entry.older = (row < 2) || !valid;
       entry.pc_cycle = c + 1;
       entry.index = ref_index + k;
+      entry.lane = k;
+      entry.phase = phase;
       entry.window = 0;
       entry.new_bank = ref_bank;
       entry.allowed = '0;
@@ -586,8 +591,10 @@ module deveron_tr_tb;
     latency = port_cycle - entry.tap_cycle;
     bank = value_bank(entry, value);
     if (bank < 0) begin
-      fail($sformatf("symbol %0d is %h, expected %h (bank A) or %h (bank B), allowed %b, tap 0 in cycle %0d",
-                     entry.index, value, entry.value[0], entry.value[1], entry.allowed, entry.tap_cycle));
+      fail($sformatf("symbol %0d%s is %h, expected %h (bank A) or %h (bank B), allowed %b, tap 0 in cycle %0d%s",
+                     entry.index, (entry.lane >= 0) ? $sformatf(" (lane %0d, phase %0d)", entry.lane, entry.phase) : "",
+                     value, entry.value[0], entry.value[1], entry.allowed, entry.tap_cycle,
+                     (checking != "") ? {", checking ", checking} : ""));
       return;
     end
     if (latency < LATENCY_MIN || latency > latency_limit(entry)) begin
@@ -1517,18 +1524,22 @@ module deveron_tr_tb;
         bank = address[11];
         phase = address[10:3];
         part = address[2:0];
-        write_register[16 * part +: 16] = data;
+        write_register[bank][16 * part +: 16] = data;
         if (part == 7) begin
-          coef_model[bank][phase] = write_register;
+          coef_model[bank][phase] = write_register[bank];
           coef_known[bank][phase] = 1'b1;
         end
       end
     endcase
   endtask
 
+  function automatic logic [15:0] coef_address(int bank, int phase, int part);
+    return 16'h8000 | 16'(bank << 11) | 16'(phase << 3) | 16'(part);
+  endfunction
+
   task automatic load_word(int bank, int phase, logic [127:0] word);
     for (int part = 0; part < 8; part++)
-      reg_write(16'h8000 | 16'(bank << 11) | 16'(phase << 3) | 16'(part), word[16 * part +: 16]);
+      reg_write(coef_address(bank, phase, part), word[16 * part +: 16]);
   endtask
 
   // Parts 0 to 6 for a group of phases, then part 7 alone for each phase of the group
@@ -1538,9 +1549,9 @@ module deveron_tr_tb;
       if (phase % group == 0) begin
         base = random_coef_word();
         for (int part = 0; part < 7; part++)
-          reg_write(16'h8000 | 16'(bank << 11) | 16'(phase << 3) | 16'(part), base[16 * part +: 16]);
+          reg_write(coef_address(bank, phase, part), base[16 * part +: 16]);
       end
-      reg_write(16'h8000 | 16'(bank << 11) | 16'(phase << 3) | 16'd7, random_coef_part());
+      reg_write(coef_address(bank, phase, 7), random_coef_part());
     end
   endtask
 
@@ -1566,6 +1577,18 @@ module deveron_tr_tb;
     for (int part = 0; part < 8; part++)
       word[16 * part +: 16] = random_coef_part();
     return word;
+  endfunction
+
+  // Every coefficient 64 away from the given word's, so that a part taken from the wrong one of the two
+  // words changes the symbols of every lane
+  function automatic logic [127:0] distant_coef_word(logic [127:0] word);
+    logic [127:0] distant;
+    logic [7:0] coef;
+    for (int t = 0; t < 16; t++) begin
+      coef = word[8 * t +: 8];
+      distant[8 * t +: 8] = coef[7] ? coef + 8'd64 : coef - 8'd64;
+    end
+    return distant;
   endfunction
 
   // FRAMER REQUESTS
@@ -1800,6 +1823,8 @@ module deveron_tr_tb;
       entry.window = 0;
       entry.new_bank = bank;
       entry.index = i;
+      entry.lane = -1;
+      entry.phase = -1;
       expected_q.push_back(entry);
     end
     low = 0;
@@ -1889,6 +1914,8 @@ module deveron_tr_tb;
 
   task automatic test_bank_swap();
     logic [127:0] new_word;
+    logic [127:0] word_a;
+    logic [127:0] word_b;
     logic [15:0] status;
     // ratio 1.5 uses phases 0 and 128
     load_word(1, 0, random_coef_word());
@@ -1903,19 +1930,52 @@ module deveron_tr_tb;
     // swap between the parts of a word: parts 4 to 7 go to what is now the active bank
     new_word = random_coef_word();
     for (int part = 0; part < 4; part++)
-      reg_write(16'h8000 | 16'(128 << 3) | 16'(part), new_word[16 * part +: 16]);
+      reg_write(coef_address(0, 128, part), new_word[16 * part +: 16]);
     reg_write(ADDR_BANK_SEL, 16'h0000);
     wait_cycles(30);
     for (int part = 4; part < 8; part++)
-      reg_write(16'h8000 | 16'(128 << 3) | 16'(part), ~new_word[16 * part +: 16]);
+      reg_write(coef_address(0, 128, part), ~new_word[16 * part +: 16]);
     wait_cycles(60);
 
     // back to B, then part 7 alone writes the register as it stands
     reg_write(ADDR_BANK_SEL, 16'h0001);
     wait_cycles(20);
-    reg_write(16'h8000 | 16'(128 << 3) | 16'd7, new_word[127:112]);
+    reg_write(coef_address(0, 128, 7), new_word[127:112]);
     reg_write(ADDR_BANK_SEL, 16'h0000);
     wait_cycles(60);
+
+    // words of both banks assembled in turn
+    // Part 7 must write only the parts sent to its own bank, whatever went to the other bank in between.
+    // At ratio 1.5 every symbol, in lanes 0 to 5, reads phase 0 or 128 of the bank in use.
+    word_a = random_coef_word();
+    word_b = distant_coef_word(word_a);
+    reg_write(ADDR_BANK_SEL, 16'h0001);
+
+    // bank A parts 3 to 0
+    for (int part = 3; part >= 0; part--)
+      reg_write(coef_address(0, 128, part), word_a[16 * part +: 16]);
+    reg_write(ADDR_BANK_SEL, 16'h0000);
+
+    // bank B parts 0 to 6
+    for (int part = 0; part < 7; part++)
+      reg_write(coef_address(1, 128, part), word_b[16 * part +: 16]);
+    reg_write(ADDR_BANK_SEL, 16'h0001);
+
+    // rest of bank A, part 7 for both phases
+    for (int part = 4; part < 8; part++)
+      reg_write(coef_address(0, 128, part), word_a[16 * part +: 16]);
+    reg_write(coef_address(0, 0, 7), random_coef_part());
+    checking = "bank A words written around parts for bank B";
+    reg_write(ADDR_BANK_SEL, 16'h0000);
+    wait_cycles(60);
+
+    // bank B part 7 for both phases
+    reg_write(coef_address(1, 128, 7), word_b[127:112]);
+    reg_write(coef_address(1, 0, 7), random_coef_part());
+    checking = "bank B words written around parts for bank A";
+    reg_write(ADDR_BANK_SEL, 16'h0001);
+    wait_cycles(60);
+    checking = "";
 
     // swaps at random moments with a full word loaded in between
     for (int i = 0; i < 6; i++) begin
