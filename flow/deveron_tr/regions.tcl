@@ -89,12 +89,16 @@ proc unit_group { group patterns } {
 
 set ::claims [dict create]
 set order {hub comp north column0 column2}
-# The detector's arm registers and the requested index go to the hub, with
-# the phase controller's. The arm decision reads the request in the north
-# strip and the symbol index in the hub, and its gates, placed in the hub,
-# sent the refusal back north (run top-20, -110 ps), and the index came down
-# to the phase controller's compare through 220 ps of wire (run top-21).
-unit_group hub {u_det/armed* u_det/refusal* u_det/tick_seen* u_det/arm_idx* u_det/request_idx*}
+# The detector's arm and status registers, its tick and the requested index
+# go to the hub, with the phase controller's. The arm decision reads the
+# request in the north strip and the symbol index in the hub, and its gates,
+# placed in the hub, sent the refusal back north (run top-20, -110 ps). The
+# index came down to the phase controller's compare through 220 ps of wire,
+# and the busy flag, which shares the arm decision's gates, went back north
+# to the status register (run top-21, -77.3 and -227.4 ps). The framer's
+# ports leave half of clk_div4's period for the wire.
+unit_group hub {u_det/armed* u_det/refusal* u_det/tick* u_det/arm_idx* u_det/request_idx*
+  u_det/frm_status_o*}
 unit_group north {u_det/* u_pilot.* u_ring.*}
 unit_group column0 {u_bcast0/*}
 unit_group column2 {u_bcast2/*}
