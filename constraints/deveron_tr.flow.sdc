@@ -19,3 +19,11 @@ set_sense -type clock -stop_propagation -clocks [get_clocks clk] $ring_clock_mux
 # mode needs. The scan data paths that they select stay timed.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
 set_false_path -hold -from [get_ports {test_mode scan_en}]
+
+# With test mode free, rst_n and ring_rst_n also pass the reset
+# synchronizers' test bypass to every register, a path that only shift mode
+# uses, at its 10 ns period with 3 ns outside. Bounded to one clk period from
+# the pin, they read as 725 ps misses through the whole reset tree (run
+# top-21) and drew repairs that no mode needs. The flow bounds them to the
+# shift mode's 7 ns; the synchronizers' own reset pins lie far inside it.
+set_max_delay 7000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]

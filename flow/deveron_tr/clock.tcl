@@ -168,14 +168,57 @@ for { set round 1 } { $round <= 2 } { incr round } {
   estimate_parasitics -placement
 }
 
+# EARLY LEAVES
+# The tree reaches some registers on short branches, most of them the hub's
+# beside the gate, up to 280 ps before the clk registers' mean, and the
+# sample port's registers among them missed setup by 163 ps against a budget
+# taken at the mean (run top-21). Each leaf net whose registers stand more
+# than two steps early gets delay buffers at its driver. The clock unit's own
+# registers stay early, because the reset synchronizer's fan-out gains by it.
+set ::delay_cell BUFx4_ASAP7_75t_R
+set step 30.0
+set leaves [dict create]
+set times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  set time [sta::time_sta_ui [dict get $corners slow]]
+  lappend times $time
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend leaves [[$iterm getNet] getName] [list $pin [$iterm getInst] $time]
+}
+set target [slow_mean $times]
+set padded 0
+set added 0
+dict for {name sinks} $leaves {
+  set pins {}
+  set leaf_times {}
+  set own 0
+  foreach sink $sinks {
+    lassign $sink pin inst time
+    if { [string match u_clk.* [$inst getName]] } {
+      set own 1
+    }
+    lappend pins $pin
+    lappend leaf_times $time
+  }
+  set count [expr { int(($target - [slow_mean $leaf_times]) / $step) }]
+  if { $own || $count < 2 } {
+    continue
+  }
+  for { set k 0 } { $k < $count } { incr k } {
+    insert_buffer -buffer_cell $::delay_cell -load_pins $pins -buffer_name clock_early -net_name clock_early
+  }
+  incr padded
+  incr added $count
+}
+utl::info FLW 922 [format "%d early leaf nets got %d delay buffers, aimed at the clk mean of %.1f ps" $padded $added $target]
+estimate_parasitics -placement
+
 # DIVIDED CLOCKS
 # The tree builder balances each net's own loads only, so clk_div2 and
 # clk_div4, whose trees are shallower, stood about 400 ps ahead of clk at the
 # slow corner. Each gets delay buffers at its gate until its mean arrival
 # comes within a buffer of clk's. Padding every leaf to the latest instead
 # took 7,200 buffers and left the registers further apart (run top-13).
-set ::delay_cell BUFx4_ASAP7_75t_R
-set step 30.0
 set means {}
 dict for {clock pins} [::clock_arrival::latencies] {
   set times {}
