@@ -95,10 +95,12 @@ set order {hub comp north column0 column2}
 # placed in the hub, sent the refusal back north (run top-20, -110 ps). The
 # index came down to the phase controller's compare through 220 ps of wire,
 # and the busy flag, which shares the arm decision's gates, went back north
-# to the status register (run top-21, -77.3 and -227.4 ps). The framer's
-# ports leave half of clk_div4's period for the wire.
+# to the status register (run top-21, -77.3 and -227.4 ps). The last
+# north-strip input of the decision was the settings epoch's copy (run
+# top-21, -94.2 ps); its own loads in the detector are clk_div4 paths. The
+# framer's ports leave half of clk_div4's period for the wire.
 unit_group hub {u_det/armed* u_det/refusal* u_det/tick* u_det/arm_idx* u_det/request_idx*
-  u_det/frm_status_o*}
+  u_det/frm_status_o* u_det/epoch_seen*}
 unit_group north {u_det/* u_pilot.* u_ring.*}
 unit_group column0 {u_bcast0/*}
 unit_group column2 {u_bcast2/*}
