@@ -366,11 +366,15 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 # Both repairs are bounded, because a repair against a skewed tree stalls:
 # top-16's and top-19's setup repairs made no progress in 1,200 moves, and
 # top-19's hold repair took back 8% of its 3,561 endpoints' negative slack
-# in 1,650 moves. The hold buffers are held to 3% of the cells.
+# in 1,650 moves. The hold buffers are held to 6% of the cells. The repair
+# stops with an error at that bound (RSZ-0060), after 1,294 buffers at 3%
+# in run top-21, and the flow goes on with the buffers it placed.
 repair_timing_helper -setup -skip_gate_cloning -max_iterations 1500
 detailed_placement
 estimate_parasitics -placement
-repair_timing_helper -hold -max_buffer_percent 3
+if { [catch { repair_timing_helper -hold -max_buffer_percent 6 } message] } {
+  utl::warn FLW 923 "hold repair stopped at its bound: $message"
+}
 detailed_placement
 estimate_parasitics -placement
 top_arrivals 4_cts
