@@ -626,8 +626,22 @@ case behind each.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6802fe3, with ``TAPS`` at 16. The lane is 63.9 x
+The RTL was frozen at commit 6802fe3, with ``TAPS`` at 16. The lane is 63.9 x
 84.2 um (run lane-9) and the top's outline 312.2 x 320.8 um (run top-11),
 where the estimates above gave 82.5 um for the lane's width. Coverage is in
 the checks that CI runs. A later RTL change needs a reason from a report, a
 review or a failing test, and is named in the commit that makes it.
+
+Two changes followed, both for the placed top's timing at SS, and neither
+changes a port's behaviour:
+
+* The detector's arm decision reads only the pilot buffer's registered
+  capture flags (commit efea728). A take of the last row in the hit's own
+  cycle falls while the detector is still armed, and any later take while
+  the buffer waits or captures, so the busy flag needs no take.
+* Each coefficient bank registers the write bus beside its macros, and the
+  write address leaves the hub one cycle later (commit 430ce98). Writes go
+  to the inactive bank only, and a bank swap comes a ring write later, so
+  the extra cycle reaches no symbol.
+
+The RTL stands frozen at commit 430ce98.
