@@ -216,6 +216,24 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - 17 placed, 1,898 after the tree, 1,710 at sign-off
      - banks 1 and 2 in the spine, lanes' own clk_div2 gate, global route
        16,295 overflow (``top-19.rst``)
+   * - top-20
+     - 3_5, tree trials on its placement and top-19's
+     - -130.6 placed
+     - 301 placed
+     - the arm decision on registers; unit gates held, gated branches
+       balanced, LVT clock buffers (``top-20.rst``)
+   * - top-21
+     - 4_1, stopped on the hold repair's bound
+     - -94.2 placed, -276.2 after the tree
+     - 5 placed
+     - coefficient write bus registered at the banks, arm inputs in the hub
+       (``top-21.rst``)
+   * - top-22
+     - make signoff in a clean clone
+     - -119.6 placed, -528.4 after the tree
+     - 65 placed
+     - 3,348 hold buffers; global route 203,810 overflow, most of it over
+       lane 5 (``top-22.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -225,6 +243,9 @@ GDS), ``lane-8.rst`` (lane-7's sign-off misses and the signed-off lane),
 synthesis settings), ``top-3.rst`` (the top with scan, regions and new
 constraints), ``top-11.rst`` (the placed top after timing repair and the
 region trials), ``top-13.rst`` (the top's clock tree), ``top-18.rst`` (the
-global router's view of the lanes), ``top-19.rst`` (the first routed top),
+global router's view of the lanes), ``top-19.rst`` (the first routed top), ``top-20.rst`` (the arm decision
+and the tree's root, gates and buffers), ``top-21.rst`` (the coefficient
+write bus and the arm decision's inputs), ``top-22.rst`` (make signoff from
+a clean clone),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).

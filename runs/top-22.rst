@@ -1,0 +1,116 @@
+top-22: make signoff from a clean clone
+=======================================
+
+Run top-22 is ``make signoff`` in a fresh clone of commit 964d20d, with a
+build folder of its own. The lane's stages were not built again there: the
+folder got the lane's results from the work tree, whose stage keys are
+those that a clean clone of f24d3a6 had built from scratch earlier the same
+day (the lane's inputs have not changed since). Everything of the top was
+built in the clone, at six threads up to the tree and twelve from the
+global route on. After the global route the clone was moved to commit
+f921f2f, which stops the detailed router after two passes, and
+``make signoff`` was started again from there.
+
+Placement
+---------
+
+Setup at SS after placement (3_place), ideal clocks::
+
+  stage type                         endpoints    WNS ps  failing     TNS ps
+  across the lane boundary                 384     116.3        0        0.0
+  broadcast to row B, the farthest        1152     404.5        0        0.0
+  coefficient read                        2048     412.1        0        0.0
+  inside the top                         17613    -119.6       65     -959.2
+  ports                                    411      -0.5        1       -0.5
+  position loop (inside u_phase)          1210       6.2        0        0.0
+  worst in clk           -119.6 ps
+  worst in clk_div2       -5.7 ps
+  worst in clk_div4      -21.9 ps
+
+The arm decision's round trips of runs top-19 to top-21 are gone. Two kinds
+of path miss the -44 ps of the plan:
+
+- One bit of column 0's bank B word register, placed about 250 um from its
+  macro, drives the macro's data pin without a buffer (48 fF, 746 ps slew at
+  the register) and misses by 119.6 ps. The design repair did not treat the
+  net. In top-21's second placement of the same RTL no such path failed.
+- The pilot buffer's registered capture flags, in the north strip, reach the
+  arm decision in the hub through one long wire (-71.4 ps from
+  ``u_pilot.capturing`` to ``u_phase.armed``).
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS, placement estimate
+     - top-19, after repair
+     - top-22, before repair
+     - top-22, after repair
+   * - setup WNS
+     - -755.1
+     - -244.0
+     - -528.4
+   * - setup TNS
+     - -920,826
+     - -67,726
+     - -22,191
+   * - hold WNS (SS / FF)
+     - -631.2 / -539.5, not repaired
+     - -334.6 / -272.5
+     - -93.8 / -150.7
+   * - ``clk`` registers, mean (range)
+     - 947 (352 to 1,180)
+     - 573 (211 to 776)
+     - 574 (211 to 776)
+   * - lanes' ``clk`` / ``clk_div2`` pins, mean
+     - 441 / 441
+     - 309 / 233
+     - 309 / 233
+   * - ``clk_div2`` / ``clk_div4`` registers, mean
+     - 803 / 813
+     - 458 / 514
+     - 459 / 515
+
+With the lane's own latency of about 254 ps at SS, the lanes' ``clk``
+registers come to about 563 ps, under the plan's 600 ps, as an estimate at
+placement. The range of the top's own registers is still 565 ps wide.
+
+The hold repair placed 3,348 buffers, within its bound of 6% of the cells.
+Its worst endpoints were scan inputs, and 1,625 of the buffers drive a scan
+input directly and 1,220 another hold buffer. The chains are stitched by
+location, so a chain steps between registers of different branches of the
+tree, and the shift paths are short. After it, the worst setup path is the pilot buffer's read into the
+detector's sample register (-528.4 ps, 22 endpoints), followed by column
+5's word registers into their macro (-284.3 ps).
+
+Global route
+------------
+
+The global route left 203,810 of overflow in the router's final table,
+against 16,295 in top-19::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              565090        314445           55.65%            23 /  1 / 33717
+  M3              688859        409063           59.38%             2 / 15 / 29531
+  M4              570663        337392           59.12%            13 /  2 / 24512
+  M5              732418        411621           56.20%             2 / 13 / 30283
+  M6              762793        282655           37.06%            18 /  1 / 61047
+  M7             1422720        688888           48.42%             2 / 11 / 24720
+  Total          4742543       2444064           51.53%            60 / 43 / 203810
+  [INFO GRT-0018] Total wirelength: 1594474 um
+
+Top-19's wirelength was 1,177,605 um. Of the 76,139 overflow in the
+congestion report, 62,233 lie over lane 5 and its macros, under the pilot
+buffer, where the top has only M7. Most of the nets there are the pilot
+buffer's rows and unnamed nets around them. 2,003 of the 3,348 hold buffers
+stand in the north strip, which is 11.6 um tall, and the strip's horizontal
+demand spilled over lane 5.
+
+.. image:: top-22_congestion.png
+   :alt: overflow of top-22's global route, most of it over lane 5
+
+The next step is to stitch the chains within a clock branch, so that the
+scan inputs need no hold buffers, and to give the north strip the pilot
+buffer's room.
