@@ -43,9 +43,9 @@ proc top_scan_swap {scan_enable} {
 
 # STITCH
 # The ring domain's flops form chain ring_chain, the rest the chains in
-# clk_chains. The clk flops are ordered along one path through the die, in
-# bands of the given height from south to north, and the path is cut into
-# equal parts. The ports stand where pins.tcl puts them.
+# clk_chains. The clk flops are ordered gate by gate along one path through
+# the die, in bands of the given height from south to north, and the path is
+# cut into equal parts. The ports stand where pins.tcl puts them.
 proc top_scan_stitch {clk_chains ring_chain ring_clock_net in_port out_port sync_first {band 4.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -64,8 +64,31 @@ proc top_scan_stitch {clk_chains ring_chain ring_clock_net in_port out_port sync
     }
   }
 
+  # The chains take each clock gate's registers in one run, and the gates in
+  # the order of their registers' middles along the same path. Stitched by
+  # location alone, a chain stepped between branches of the tree at almost
+  # every register, and the hold repair put 1,625 buffers on scan inputs
+  # (run top-22).
+  set groups {}
+  foreach flop $clk_flops {
+    dict lappend groups [clock_gate [[[lindex $flop 2] findITerm CLK] getNet]] $flop
+  }
+  set middles {}
+  dict for {gate flops} $groups {
+    set xs 0.0
+    set ys 0.0
+    foreach flop $flops {
+      set xs [expr {$xs + [lindex $flop 0]}]
+      set ys [expr {$ys + [lindex $flop 1]}]
+    }
+    lappend middles [list [expr {$xs / [llength $flops]}] [expr {$ys / [llength $flops]}] $gate]
+  }
+  set order {}
+  foreach gate [snake $middles $band up] {
+    lappend order {*}[snake [dict get $groups $gate] $band up]
+  }
+
   set lengths {}
-  set order [snake $clk_flops $band up]
   set count [llength $order]
   set chains [llength $clk_chains]
   for {set c 0} {$c < $chains} {incr c} {
@@ -74,6 +97,16 @@ proc top_scan_stitch {clk_chains ring_chain ring_clock_net in_port out_port sync
   }
   lappend lengths [stitch_chain $ring_chain [snake $ring_flops $band up] $in_port $out_port $sync_first]
   puts "scan: chains [join $clk_chains {, }] and $ring_chain of [join $lengths {, }] flops"
+}
+
+# The clock gate that drives a net, or the net where none does.
+proc clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
 }
 
 # The clock net above any clock gates.
