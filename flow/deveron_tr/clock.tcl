@@ -372,14 +372,16 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing_helper -setup -skip_gate_cloning -max_iterations 1500
 detailed_placement
 estimate_parasitics -placement
-# Shift paths are left out of the hold repair. With chains stitched across
-# the tree's branches they took 1,625 buffers on scan inputs, most of them in
-# the north strip, whose overflow then spread over lane 5 (run top-22).
-set_case_analysis 0 [get_ports scan_en]
+# The scan inputs are left out of the hold repair. With chains stitched
+# across the tree's branches they took 1,625 buffers, most of them in the
+# north strip, whose overflow then spread over lane 5 (run top-22). Holding
+# scan_en at 0 left their checks in.
+set scan_inputs [get_pins */SI]
+set_false_path -hold -to $scan_inputs
 if { [catch { repair_timing_helper -hold -max_buffer_percent 6 } message] } {
   utl::warn FLW 923 "hold repair stopped at its bound: $message"
 }
-unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -to $scan_inputs
 detailed_placement
 estimate_parasitics -placement
 top_arrivals 4_cts
