@@ -5,11 +5,15 @@ Run top-22 is ``make signoff`` in a fresh clone of commit 964d20d, with a
 build folder of its own. The lane's stages were not built again there: the
 folder got the lane's results from the work tree, whose stage keys are
 those that a clean clone of f24d3a6 had built from scratch earlier the same
-day (the lane's inputs have not changed since). Everything of the top was
-built in the clone, at six threads up to the tree and twelve from the
-global route on. After the global route the clone was moved to commit
-f921f2f, which stops the detailed router after two passes, and
-``make signoff`` was started again from there.
+day (the lane's inputs have not changed since), and the lane's sign-off
+passed in both clones. Everything of the top was built in the clone, at six
+threads up to the tree and twelve from the global route on.
+
+The first tree and its route did not serve (below). The clone was then
+moved to commits f921f2f, 57b89ae and 7657fab, which change only the
+detailed router's passes and the tree's hold repair, and each time the tree
+and everything after it were removed, so that ``make signoff`` built them
+again on the placement of 964d20d.
 
 Placement
 ---------
@@ -77,40 +81,96 @@ With the lane's own latency of about 254 ps at SS, the lanes' ``clk``
 registers come to about 563 ps, under the plan's 600 ps, as an estimate at
 placement. The range of the top's own registers is still 565 ps wide.
 
-The hold repair placed 3,348 buffers, within its bound of 6% of the cells.
-Its worst endpoints were scan inputs, and 1,625 of the buffers drive a scan
-input directly and 1,220 another hold buffer. The chains are stitched by
-location, so a chain steps between registers of different branches of the
-tree, and the shift paths are short. After it, the worst setup path is the pilot buffer's read into the
-detector's sample register (-528.4 ps, 22 endpoints), followed by column
-5's word registers into their macro (-284.3 ps).
+The first tree's hold repair placed 3,348 buffers, within its bound of 6% of
+the cells. Its worst endpoints were scan inputs, and 1,625 of the buffers
+drive a scan input directly and 1,220 another hold buffer. The chains are
+stitched by location, so a chain steps between registers of different
+branches of the tree, and the shift paths are short. After it, the worst
+setup path was the pilot buffer's read into the detector's sample register
+(-528.4 ps, 22 endpoints), followed by column 5's word registers into their
+macro (-284.3 ps).
 
-Global route
-------------
+Global route with the first tree
+--------------------------------
 
 The global route left 203,810 of overflow in the router's final table,
 against 16,295 in top-19::
 
   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
   M2              565090        314445           55.65%            23 /  1 / 33717
-  M3              688859        409063           59.38%             2 / 15 / 29531
-  M4              570663        337392           59.12%            13 /  2 / 24512
-  M5              732418        411621           56.20%             2 / 13 / 30283
   M6              762793        282655           37.06%            18 /  1 / 61047
-  M7             1422720        688888           48.42%             2 / 11 / 24720
   Total          4742543       2444064           51.53%            60 / 43 / 203810
   [INFO GRT-0018] Total wirelength: 1594474 um
 
 Top-19's wirelength was 1,177,605 um. Of the 76,139 overflow in the
 congestion report, 62,233 lie over lane 5 and its macros, under the pilot
-buffer, where the top has only M7. Most of the nets there are the pilot
-buffer's rows and unnamed nets around them. 2,003 of the 3,348 hold buffers
-stand in the north strip, which is 11.6 um tall, and the strip's horizontal
-demand spilled over lane 5.
+buffer, where the top has only M7. 2,003 of the 3,348 hold buffers stand in
+the north strip, which is 11.6 um tall, and the strip's horizontal demand
+spilled over lane 5. The detailed router's first pass stood at 1,472,444
+violations half way through and was stopped.
+
+.. image:: top-22_congestion_first.png
+   :alt: overflow of the first global route, most of it over lane 5
+
+The tree
+--------
+
+The tree was built again with the scan inputs left out of the hold repair
+(commit 7657fab). Holding ``scan_en`` at 0 had not done it (commit 57b89ae):
+the scan inputs' hold checks do not depend on the enable, and that tree came
+out the same. With a hold false path to every scan input for the repair's
+own session, the repair found 2,448 endpoints and the tree holds 701 hold
+buffers, 120 of them in the north strip::
+
+  top 4_cts: slow  setup WNS  -138.4  TNS     -8704.8  hold WNS -335.2 ps
+  top 4_cts: fast  setup WNS    63.3  TNS         0.0  hold WNS -273.2 ps
+
+The hold misses left are mostly the scan inputs.
+
+Global route
+------------
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              565090        259031           45.84%            14 /  2 / 8727
+  M3              688859        347371           50.43%             1 / 10 / 4758
+  M4              570663        298296           52.27%            12 /  1 / 7365
+  M5              732418        348818           47.63%             1 /  9 / 3690
+  M6              762793        216740           28.41%            13 /  2 / 22278
+  M7             1422720        537690           37.79%             1 / 10 / 4012
+  Total          4742543       2007946           42.34%            42 / 34 / 50830
+  [INFO GRT-0018] Total wirelength: 1300630 um
+
+Of the 37,174 overflow in the congestion report, 18,724 lie over lane 5 and
+its macros, 6,194 in the notch, 4,560 in the macro column beside it and 842
+in the north strip.
 
 .. image:: top-22_congestion.png
-   :alt: overflow of top-22's global route, most of it over lane 5
+   :alt: overflow of top-22's global route, over lane 5 and around the notch
 
-The next step is to stitch the chains within a clock branch, so that the
-scan inputs need no hold buffers, and to give the north strip the pilot
-buffer's room.
+Chains by clock gate (trial top-23)
+-----------------------------------
+
+The chains now take each clock gate's registers in one run (commit
+f43940c). On top-22's placement the steps between gates fell from 2,621 to
+167 of 8,346. A placement and tree of the flow of commit 7657fab in the work
+tree (top-23, not routed) shows what that does to the scan inputs' hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS and FF, placement estimate
+     - top-22 (chains by location)
+     - top-23 (chains by gate)
+   * - hold WNS before repair, SS
+     - -334.6
+     - -158.8
+   * - hold WNS after repair, SS / FF
+     - -335.2 / -273.2
+     - 11.5 / -65.8
+   * - setup WNS after repair, SS
+     - -138.4
+     - -151.0
+
+Both repairs left the scan inputs out.
