@@ -95,11 +95,12 @@ this table; one marked "planned" does not exist yet, and one marked
      - Global route of the top without overflow, with the channel track
        count (``make top-channel-tracks``) and the congestion map in
        ``runs/top-19.rst``. The channels pass: column 0's upper channel
-       carries 390 nets on 736 tracks, and no band is over 55% used. The
-       route fails: 16,295 overflow is left in run top-19, in the climb
-       beside the hub to column 0 and across the notch. Most of the 231,547
-       of the earlier trials came from the router's view of the lanes
-       (``runs/top-18.rst``).
+       carries 390 nets on 736 tracks, and no band is over 55% used (run
+       top-19). The route fails: run top-22 left 50,830 overflow, over lane 5
+       under the pilot buffer, in the climb beside the hub to column 0 and
+       across the notch (16,295 in top-19, before the hold repair's
+       buffers). Most of the 231,547 of the earlier trials came from the
+       router's view of the lanes (``runs/top-18.rst``).
    * - 7
      - The stage budgets had been made with fast-corner flop numbers. At SS
        an RVT scan flop needs 91 ps from clock to output and 36 ps of setup.
@@ -112,8 +113,9 @@ this table; one marked "planned" does not exist yet, and one marked
      - ``signoff`` timing (slack) at SS including OCV, uncertainty, scan
        flops and clock gates, and the flat timing script across the
        boundary. The lane passes sign-off and flat timing alone (run lane-9).
-       The placed top misses by 32 ps (run top-11); the top's sign-off and
-       flat timing have not run.
+       The placed top misses by 75.6 ps on one bit of column 0's word
+       register, and by 27.4 ps on the pilot buffer's flags into the arm
+       decision (run top-22, -119.6 and -71.4 ps against -44 ps).
    * - 8
      - In shift a test mux went around the divider flop, so flops on the
        divided clocks saw their edge about 88 ps sooner than in function.
@@ -125,10 +127,11 @@ this table; one marked "planned" does not exist yet, and one marked
        them. Ring flops sit on a chain of their own.
      - Skew and insertion delay in ``scripts/flat_timing.tcl`` on crossing
        pairs in both modes, and ``signoff`` slack for shift-mode hold at FF.
-       The lane passes both (run lane-9). The routed top misses the
-       insertion and skew targets in flat timing (run top-19: lane ``clk``
-       flops up to 1,034 ps, skew within ``clk`` 672 ps), and its
-       sign-off fails shift-mode hold with the rest of its slack.
+       The lane passes both (run lane-9). The routed top of run top-19
+       missed the insertion and skew targets in flat timing (lane ``clk``
+       flops up to 1,034 ps, skew within ``clk`` 672 ps). Run top-22's tree
+       brings the lanes' ``clk`` registers to about 563 ps at SS as a
+       placement estimate, and the top's own registers to 211 to 776 ps.
    * - 9
      - The top's grid used only M7 to M9, and each macro's 7.1 mA per rail
        enters through its M4 stripes. Using the platform's via resistances,
