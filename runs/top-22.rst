@@ -173,4 +173,8 @@ tree (top-23, not routed) shows what that does to the scan inputs' hold:
      - -138.4
      - -151.0
 
-Both repairs left the scan inputs out.
+Both repairs left the scan inputs out. Top-23's global route, at three
+threads, left 53,796 overflow (41,135 in the congestion report, 19,511 of it
+over lane 5, on the pilot buffer's rows, unnamed nets around them and
+column 5's word registers into their macros), so the chains' order is not
+what fills the area over lane 5. Top-19 had about 1,600 there.
