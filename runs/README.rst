@@ -232,8 +232,14 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - make signoff in a clean clone
      - -119.6 placed, -528.4 after the tree
      - 65 placed
-     - 3,348 hold buffers; global route 203,810 overflow, most of it over
-       lane 5 (``top-22.rst``)
+     - first tree: 3,348 hold buffers and 203,810 overflow; second tree
+       without scan-input hold repair: 50,830 overflow (``top-22.rst``)
+   * - top-23
+     - 5_1, trial in the work tree
+     - -151.0 after the tree
+     -
+     - chains by clock gate: hold before repair -158.8 against -334.6;
+       53,796 overflow (``top-22.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
