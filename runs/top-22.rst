@@ -178,3 +178,16 @@ threads, left 53,796 overflow (41,135 in the congestion report, 19,511 of it
 over lane 5, on the pilot buffer's rows, unnamed nets around them and
 column 5's word registers into their macros), so the chains' order is not
 what fills the area over lane 5. Top-19 had about 1,600 there.
+
+Detailed route
+--------------
+
+Two passes at twelve threads, 58 minutes::
+
+  [INFO DRT-0199]   Number of violations = 498591.
+  [INFO DRT-0199]   Number of violations = 279189.
+  Total wire length = 1159230 um.
+
+Top-19's two passes had left 73,954 and 38,419 on a global route with a
+third of this overflow. The finish, the GDS (``make top-gds``) and the
+hand-off views followed.
