@@ -204,8 +204,11 @@ dict for {name sinks} $leaves {
   if { $own || $count < 2 } {
     continue
   }
+  # The buffers and their nets take different names: insert_buffer numbers
+  # both from one counter, and a buffer and a net of the same name stopped
+  # every netlist reader of the sign-off (run top-22).
   for { set k 0 } { $k < $count } { incr k } {
-    insert_buffer -buffer_cell $::delay_cell -load_pins $pins -buffer_name clock_early -net_name clock_early
+    insert_buffer -buffer_cell $::delay_cell -load_pins $pins -buffer_name clock_early -net_name clock_early_net
   }
   incr padded
   incr added $count
