@@ -191,3 +191,47 @@ Two passes at twelve threads, 58 minutes::
 Top-19's two passes had left 73,954 and 38,419 on a global route with a
 third of this overflow. The finish, the GDS (``make top-gds``) and the
 hand-off views followed.
+
+Sign-off
+--------
+
+``make signoff`` ran the top's sign-off at eight threads. What it printed
+for the checks that fail::
+
+  OPEN  rtl          error run: yosys exited with 1: final.v:84516: ERROR: Cannot add cell
+                     `\clock_early34714' because a signal with the same name was already created
+  FAIL  parasitics   SS: 60 of 47021 loaded nets have no or partial parasitics: clock_early34714, ...
+  OPEN  slack        setup/func/SS: -0.43907 ns, u_phase.hit to u_det/count[0]; 1046 of 24260 endpoints
+                     hold/func/SS: -0.23412 ns, u_comp/early[33] to u_comp/frm_drop_count_o[9]/SI
+                     removal/shift/SS: -0.10309 ns, rst_n to u_clk.u_rst_sync.meta/RESETN
+  OPEN  clocks       port_skew/func/SS/clk: 0.070248 ns (at most 0.044445); slew/func/TT: 337.95 ps
+  OPEN  electrical   slew/func/SS: 3134 pins over; capacitance/func/SS: 39 pins over
+  OPEN  lvs          shorts: 712 shorts
+  OPEN  routing      3 of 44 items passed
+
+The same netlist error stopped structure, crossings, equiv, power, ir and
+one item of gatesim. The delay buffers of the tree's early leaves and their
+nets had been given one name, and insertion numbered both from one counter;
+the nets now have a name of their own (commit b252705).
+
+.. list-table::
+   :header-rows: 1
+
+   * - at sign-off
+     - top-19
+     - top-22
+   * - setup WNS at SS, failing endpoints
+     - -877.8 ps, 1,710
+     - -439.1 ps, 1,046
+   * - hold WNS at SS
+     - -418.8 ps
+     - -234.1 ps
+   * - port skew, clk at SS
+     - 264 ps
+     - 70.2 ps
+   * - clock slew at TT
+     - 451 ps
+     - 338 ps
+   * - lvs
+     - lane cell not drawn as its GDS
+     - 712 shorts, every other item passes
