@@ -129,9 +129,11 @@ this table; one marked "planned" does not exist yet, and one marked
        pairs in both modes, and ``signoff`` slack for shift-mode hold at FF.
        The lane passes both (run lane-9). The routed top of run top-19
        missed the insertion and skew targets in flat timing (lane ``clk``
-       flops up to 1,034 ps, skew within ``clk`` 672 ps). Run top-22's tree
-       brings the lanes' ``clk`` registers to about 563 ps at SS as a
-       placement estimate, and the top's own registers to 211 to 776 ps.
+       flops up to 1,034 ps, skew within ``clk`` 672 ps). Run top-22's flat timing
+       improves on it and still misses: lane ``clk`` flops up to 808.7 ps,
+       skew within ``clk`` 417.2 ps and up to 216.4 ps at crossing pairs,
+       with 338 drivers only partly annotated (a cell and a net of one
+       name in its netlist).
    * - 9
      - The top's grid used only M7 to M9, and each macro's 7.1 mA per rail
        enters through its M4 stripes. Using the platform's via resistances,
