@@ -235,3 +235,23 @@ the nets now have a name of their own (commit b252705).
    * - lvs
      - lane cell not drawn as its GDS
      - 712 shorts, every other item passes
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the routed top. The
+lane's floorplan check and its fail test, the lane's scan shift and its fail
+test and the four-state reset simulation and its fail test passed. The
+top's scan shift could not compile the final netlist (the same cell and net
+of one name). Flat timing of both levels' final netlists and parasitics, at
+SS in function mode, with 338 drivers only partly annotated for the same
+reason::
+
+  MISS insertion clk: 808.7 ps at the latest flop of the lanes, limit 600 ps
+  MISS insertion clk_div2: 878.8 ps at the latest flop of the lanes, limit 710 ps
+  MISS insertion clk_div4: 868.7 ps at the latest flop of the top, limit 710 ps
+  MISS skew within clk: 417.2 ps, limit 100 ps
+  MISS skew clk -> clk_div2: -216.4 ps from u_lane0/result_q[9] to u_lane0/sym_o[25], limit 100 ps
+
+Top-19's flat timing had given 1,034, 1,007 and 1,212 ps of insertion and
+672 ps of skew within ``clk``.
