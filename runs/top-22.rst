@@ -239,11 +239,11 @@ the nets now have a name of their own (commit b252705).
 Own checks
 ----------
 
-``make signoff`` then ran the project's own checks on the routed top. The
-lane's floorplan check and its fail test, the lane's scan shift and its fail
-test and the four-state reset simulation and its fail test passed. The
-top's scan shift could not compile the final netlist (the same cell and net
-of one name). Flat timing of both levels' final netlists and parasitics, at
+``make signoff`` then ran the project's own checks. These passed, each with
+its fail test: the lane's floorplan and scan check, the lane's scan shift,
+the four-state reset simulation, and the top's floorplan and scan check on
+the routed top (``check_top: all targets met``). The top's scan shift could
+not compile the final netlist (the same cell and net of one name). Flat timing of both levels' final netlists and parasitics, at
 SS in function mode, with 338 drivers only partly annotated for the same
 reason::
 
