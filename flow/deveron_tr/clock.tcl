@@ -204,9 +204,9 @@ dict for {name sinks} $leaves {
   if { $own || $count < 2 } {
     continue
   }
-  # The buffers and their nets take different names: insert_buffer numbers
-  # both from one counter, and a buffer and a net of the same name stopped
-  # every netlist reader of the sign-off (run top-22).
+  # The buffers and their nets take different names. With one name for both,
+  # insert_buffer made a buffer and a net called clock_early34714, and every
+  # netlist reader of the sign-off stopped on it (run top-22).
   for { set k 0 } { $k < $count } { incr k } {
     insert_buffer -buffer_cell $::delay_cell -load_pins $pins -buffer_name clock_early -net_name clock_early_net
   }

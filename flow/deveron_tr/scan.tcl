@@ -99,30 +99,28 @@ proc top_scan_stitch {clk_chains ring_chain ring_clock_net in_port out_port sync
   puts "scan: chains [join $clk_chains {, }] and $ring_chain of [join $lengths {, }] flops"
 }
 
-# The clock gate that drives a net, or the net where none does.
-proc clock_gate {net} {
+# The clock gate that drives a net, or none.
+proc driving_gate {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      return [[$iterm getInst] getName]
+      return [$iterm getInst]
     }
   }
-  return [$net getName]
+  return ""
+}
+
+# The name of the clock gate that drives a net, or the net's where none does.
+proc clock_gate {net} {
+  set gate [driving_gate $net]
+  return [expr {$gate eq "" ? [$net getName] : [$gate getName]}]
 }
 
 # The clock net above any clock gates.
 proc clock_root {net} {
-  while {1} {
-    set gate {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        set gate [$iterm getInst]
-      }
-    }
-    if {$gate eq ""} {
-      return [$net getName]
-    }
+  while {[set gate [driving_gate $net]] ne ""} {
     set net [[$gate findITerm CLK] getNet]
   }
+  return [$net getName]
 }
 
 # One chain through the flops in the given order, moved so that it does not
