@@ -1,8 +1,8 @@
 # UNITS IN REGIONS
 # The placer loses its way with regions and a top level both to place: the
 # top level diverged once the regions had converged. So the whole top is
-# placed first without regions, and the hub, the compactor, the detector
-# with the pilot buffer and the ring node, and the broadcast banks are then
+# placed first without regions, and the hub, the pilot buffer, the
+# compactor, the detector with the ring node, and the broadcast banks are then
 # placed again, each in its region (regions.tcl), with every other cell held
 # where it stands. The regions then go, because the legalizer would keep
 # every other cell out of a region's box.

@@ -5,15 +5,10 @@ source [file join [file dirname [info script]] geometry.tcl]
 # takes its registers, the clock gates in front of them and every gate of
 # their fan-in up to the next register, port or macro. The detector and the
 # compactor keep their own level and are taken whole. A gate that two groups
-# reach belongs to the first in the order below. Given to the hub, the pilot
-# buffer's capture logic stands far from both ends of its path into the
-# detector (runs top-5 and top-9, -106 ps), but every other choice tried
-# was worse: given to the north strip, the history's load logic went north
-# too (run top-8, -648 ps), given to the group whose registers are fewer
-# levels away, the phase controller's (run top-10, -219 ps), and left to
-# neither group, it stayed where the first
-# placement put it, and a second placement that moved it with the regions
-# diverged (run top-7).
+# reach belongs to the first in the order below. The capture logic of the
+# pilot buffer (runs top-5 to top-10) goes with the hub, whose phase
+# controller gives the hit; the buffer's read mux and capture flags go with
+# the buffer, which stands beside the hub (below).
 proc is_gate { inst } {
   set master [$inst getMaster]
   if { [$master isBlock] || [$master getType] != "CORE" } {
@@ -88,7 +83,7 @@ proc unit_group { group patterns } {
 }
 
 set ::claims [dict create]
-set order {hub comp north column0 column2}
+set order {hub pilot comp north column0 column2}
 # The detector's arm and status registers, its tick and the requested index
 # go to the hub, with the phase controller's. The arm decision reads the
 # request in the north strip and the symbol index in the hub, and its gates,
@@ -101,8 +96,33 @@ set order {hub comp north column0 column2}
 # framer's ports leave half of clk_div4's period for the wire.
 unit_group hub {u_det/armed* u_det/refusal* u_det/tick* u_det/arm_idx* u_det/request_idx*
   u_det/frm_status_o* u_det/epoch_seen*}
-unit_group north {u_det/* u_pilot.* u_ring.*}
-unit_group column0 {u_bcast0/*}
+unit_group north {u_det/* u_ring.*}
+unit_group pilot {u_pilot.*}
+# The read mux and the flags are gates outside the detector's level that
+# drive its inputs: the buffer's group takes their cone, so that the 128
+# bits of the buffer's last row do not travel north.
+set pilot_outputs {}
+foreach name {capture_busy capture_done} {
+  lappend pilot_outputs $name
+}
+for { set bit 0 } { $bit < 16 } { incr bit } {
+  lappend pilot_outputs [format {rd_data\[%d\]} $bit]
+}
+set pilot_seeds {}
+foreach name $pilot_outputs {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    utl::error FLW 908 "the pilot buffer's output net $name was not found"
+  }
+  foreach driver [$net getITerms] {
+    set cell [$driver getInst]
+    if { [$driver isOutputSignal] && [is_gate $cell] && [claim pilot $cell] } {
+      lappend pilot_seeds $cell
+    }
+  }
+}
+fan_in pilot $pilot_seeds
+unit_group column0 {u_bcast0/* u_coef2/word* u_coef2/part*}
 unit_group column2 {u_bcast2/*}
 unit_group comp {u_comp/*}
 unit_group hub {u_smp.* u_hist.* u_phase.* u_clk.* u_set.* u_bcast1/*}
@@ -122,7 +142,7 @@ dict for {name groups} $::claims {
 }
 utl::info FLW 904 "$shared gates reached by two groups go to the first of $order"
 
-set area [dict create hub 0.0 comp 0.0 north 0.0 column0 0.0 column2 0.0]
+set area [dict create hub 0.0 pilot 0.0 comp 0.0 north 0.0 column0 0.0 column2 0.0]
 dict for {name group} $::owner {
   set master [[$block findInst $name] getMaster]
   dict set area $group [expr { [dict get $area $group] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
@@ -131,10 +151,13 @@ dict for {name group} $::owner {
 # REGIONS
 # The hub and the compactor stand at the two ends of the spine, the hub
 # against the notch's east edge, and the detector and the ring node in the
-# north strip under the framer and ring pins. The pilot buffer joins the
-# detector there: its capture flags and read port are combinational into the
-# detector, and from the spine they missed by 400 ps over 290 um (run top-3),
-# where the buffer's own inputs come registered from the hub. Each box is sized for its cells
+# north strip under the framer and ring pins. The pilot buffer stands in the
+# spine against the hub's east edge, as the plan has it: its row input and
+# its flags into the arm decision stay in the spine, and only the 16-bit read
+# port, its address and the handshake go north. In the north strip, its 2,048
+# registers filled the strip at 57% before repair, its nets spilled over lane
+# 5, and the strip's overflow there was 8,591 and 10,673 over the lane (run
+# top-23). Each box is sized for its cells
 # and their repair at the density below. No box overlaps the notch or a
 # macro row.
 set region_density 0.55
@@ -145,9 +168,12 @@ set spine_h [expr { $spine_top - $spine_bottom }]
 set north_bottom [expr { $row_y(B) + $band + $row_h }]
 set north_top [expr { $die_h - $row_h }]
 
-proc box_width { area height } {
+proc box_width { area height {own_growth ""} } {
   upvar region_density region_density growth growth dbu dbu site_w site_w
-  set width [expr { round($area * $growth / $region_density / ($height / double($dbu)) * $dbu) }]
+  if { $own_growth == "" } {
+    set own_growth $growth
+  }
+  set width [expr { round($area * $own_growth / $region_density / ($height / double($dbu)) * $dbu) }]
   return [expr { (($width + $site_w - 1) / $site_w) * $site_w }]
 }
 
@@ -156,7 +182,11 @@ set north_x0 [expr { max(0, $notch_w - $north_w / 2) }]
 # Column 0's broadcast bank stands in the channel between A0 and B0, whose
 # window pins both face it. Placed by the pull of its inputs, it stood in
 # column 1's lower channel, and its outputs crossed the lanes and the notch,
-# where the top has no horizontal layer (run top-6).
+# where the top has no horizontal layer (run top-6). Lane A0's write
+# registers join it, at the north ends of their macros: column 0 has no
+# lower channel, and the placer put those of the macro beside the notch in
+# column 1's lower channel and the notch's corner, up to 250 um from their
+# pins (run top-22, -119.6 ps).
 set column0_bottom [expr { $row_y(A) + $band + $row_h }]
 set column0_top [expr { $row_y(B) - $row_h }]
 # The banks of columns 1 and 2 stand in the spine under row S, as the plan
@@ -164,21 +194,28 @@ set column0_top [expr { $row_y(B) - $row_h }]
 # by the pull of their pins, they stood in the lower channel, and their
 # inputs and their outputs to row S crossed lane S1 both ways, which overflowed
 # there (run top-18). Column 1's bank joins the hub, which lies under S1;
-# column 2's has a box under S2, west of the compactor.
+# column 2's has a box under S2, west of the compactor. The pilot buffer's
+# box follows the hub's to the east, and column 2's begins at the later of
+# the pilot's east edge and lane S2's west edge.
 set lane1_box [[$block findInst u_lane1] getBBox]
-set column2_x0 [$lane1_box xMin]
+set hub_x1 [expr { $notch_w + [box_width [dict get $area hub] $spine_h] }]
+# The buffer is registers, which the repairs leave alone, so its box has no
+# room for growth.
+set pilot_x1 [expr { $hub_x1 + [box_width [dict get $area pilot] $spine_h 1.0] }]
+set column2_x0 [expr { max([$lane1_box xMin], $pilot_x1) }]
 array set boxes [list \
-  hub   [list $notch_w $spine_bottom [expr { $notch_w + [box_width [dict get $area hub] $spine_h] }] $spine_top] \
+  hub   [list $notch_w $spine_bottom $hub_x1 $spine_top] \
+  pilot [list $hub_x1 $spine_bottom $pilot_x1 $spine_top] \
   comp  [list [expr { $die_w - [box_width [dict get $area comp] $spine_h] }] $spine_bottom $die_w $spine_top] \
   north [list $north_x0 $north_bottom [expr { min($die_w, $north_x0 + $north_w) }] $north_top] \
   column0 [list 0 $column0_bottom $tile_w $column0_top]]
 set column2_x1 [expr { min([$lane1_box xMax], [lindex $boxes(comp) 0]) }]
 set boxes(column2) [list $column2_x0 $spine_bottom $column2_x1 $spine_top]
 if { [box_width [dict get $area column2] $spine_h] > $column2_x1 - $column2_x0 } {
-  utl::error FLW 907 "column 2's bank does not fit between lane S2's west edge and the compactor"
+  utl::error FLW 907 "column 2's bank does not fit between the pilot buffer or lane S2's west edge and the compactor"
 }
 
-foreach name {hub comp north column0 column2} {
+foreach name {hub pilot comp north column0 column2} {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$boxes($name)
@@ -194,8 +231,8 @@ foreach name {hub comp north column0 column2} {
 }
 
 # SPINE
-# What the spine must hold: the hub with column 1's bank, the compactor,
-# column 2's bank, and the write registers of row S's macros (the flat gates
+# What the spine must hold: the hub with column 1's bank, the pilot buffer,
+# the compactor, column 2's bank, and the write registers of row S's macros (the flat gates
 # of the coefficient banks aside).
 set rest 0.0
 foreach inst [$block getInsts] {
@@ -205,7 +242,7 @@ foreach inst [$block getInsts] {
   }
 }
 set spine_area [expr { ($die_w - $notch_w) * double($spine_h) / $dbu / $dbu }]
-set spine_need [expr { [dict get $area hub] + [dict get $area comp] + [dict get $area column2] + $rest }]
+set spine_need [expr { [dict get $area hub] + [dict get $area pilot] + [dict get $area comp] + [dict get $area column2] + $rest }]
 utl::info FLW 906 [format "spine: %.0f um2 of cells in %.0f um2 (%.0f%%), %.0f%% with %.0f%% growth" \
   $spine_need $spine_area [expr { 100.0 * $spine_need / $spine_area }] \
   [expr { 100.0 * $spine_need * $growth / $spine_area }] [expr { 100.0 * ($growth - 1) }]]
