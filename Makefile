@@ -233,15 +233,19 @@ FLAT_DAMAGED := $(if $(filter tr,$(FLAT_LEVEL)),u_lane0/)sym_o
 .PHONY: flat-timing flat-timing-fails clock-pairs
 
 flat-timing:
-	scripts/flat_timing.sh --level $(FLAT_LEVEL) $(FLAT_OPTIONS)
+	scripts/flat_timing.sh --level $(FLAT_LEVEL) $(FLAT_OPTIONS) --watch '$(FLAT_DAMAGED)*'
 
 # The check must fail when the clock of one lane's output registers comes
-# 150 ps late, which takes their crossing from clk past the skew limit.
+# 150 ps late, which takes their crossing from clk past the skew limit. The
+# miss must be on those registers' own pairs, which the flat timing also
+# reports on its own (the watch), because a top that already misses the
+# limit elsewhere names other registers as its worst pair (run top-22).
 flat-timing-fails:
 	if scripts/flat_timing.sh --level $(FLAT_LEVEL) $(FLAT_OPTIONS) --modes func --corners SS \
-	    --out build/flat/damaged_$(FLAT_LEVEL) --delay '$(FLAT_DAMAGED)*/CLK=150'; then \
+	    --out build/flat/damaged_$(FLAT_LEVEL) --delay '$(FLAT_DAMAGED)*/CLK=150' \
+	    --watch '$(FLAT_DAMAGED)*'; then \
 	  echo "flat timing passed a lane with a delayed clock"; exit 1; fi
-	grep '^MISS skew clk -> clk_div2: ' build/flat/damaged_$(FLAT_LEVEL)/func_SS.rpt \
+	grep '^MISS watched skew clk -> clk_div2: ' build/flat/damaged_$(FLAT_LEVEL)/func_SS.rpt \
 	  | grep -qF ' to $(FLAT_DAMAGED)'
 	@echo "flat timing failed the lane with a delayed clock, as it must"
 

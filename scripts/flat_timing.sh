@@ -21,6 +21,8 @@ usage: scripts/flat_timing.sh [options]
   --insertion-divided PS   limit for clk_div2 and clk_div4 (710)
   --skew PS                limit within a domain and at crossing pairs (100)
   --delay PATTERN=PS       delay the clock pins matching PATTERN on their net
+  --watch PATTERN          also report the worst crossing pair of each clock
+                           pair among those with a register matching PATTERN
   --ideal-clocks           time a top without its tree with ideal clocks, which
                            fails the tree's measures, as they cannot run
 EOF
@@ -40,6 +42,7 @@ insertion_clk=600
 insertion_divided=710
 skew=100
 delay=""
+watch=""
 ideal=0
 
 while [ $# -gt 0 ]; do
@@ -64,6 +67,7 @@ while [ $# -gt 0 ]; do
     --insertion-divided) insertion_divided=$2 ;;
     --skew) skew=$2 ;;
     --delay) delay="$delay ${2%%=*} ${2#*=}" ;;
+    --watch) watch=$2 ;;
     *) usage ;;
   esac
   shift 2
@@ -139,7 +143,7 @@ for corner in $corners; do
         FLAT_RAM_LIB=$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
         FLAT_DOMAINS=$out/domains_$corner.txt FLAT_REPORT=$report \
         FLAT_INSERTION_CLK=$insertion_clk FLAT_INSERTION_DIVIDED=$insertion_divided \
-        FLAT_SKEW=$skew FLAT_DELAY="$delay" FLAT_IDEAL=$ideal \
+        FLAT_SKEW=$skew FLAT_DELAY="$delay" FLAT_WATCH="$watch" FLAT_IDEAL=$ideal \
         sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1; then
       echo "flat timing $mode $corner: pass, $((SECONDS - start)) s, $report"
     else

@@ -385,21 +385,33 @@ proc timed {pin} {
   return [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
 }
 
+# With a watch pattern, the pairs that have a register matching it are also
+# kept apart, so that a change to those registers shows even where other
+# pairs are worse.
 set crossings {}
+set watched {}
+set watch $::env(FLAT_WATCH)
+proc add_pair {table key skew launch capture} {
+  upvar #0 $table pairs
+  if {![dict exists $pairs $key]} {
+    dict set pairs $key [list 0 $skew $skew $skew $launch $capture]
+  }
+  lassign [dict get $pairs $key] count low high worst worst_launch worst_capture
+  if {abs($skew) > abs($worst)} {
+    lassign [list $skew $launch $capture] worst worst_launch worst_capture
+  }
+  dict set pairs $key [list [incr count] [expr {min($low, $skew)}] [expr {max($high, $skew)}] \
+    $worst $worst_launch $worst_capture]
+}
 proc pair {launch capture} {
   lassign [dict get $::registers $launch] from launch_arrival
   lassign [dict get $::registers $capture] to capture_arrival
   set key "$from $to"
   set skew [expr {$capture_arrival - $launch_arrival}]
-  if {![dict exists $::crossings $key]} {
-    dict set ::crossings $key [list 0 $skew $skew $skew $launch $capture]
+  add_pair ::crossings $key $skew $launch $capture
+  if {$::watch ne "" && ([string match $::watch $launch] || [string match $::watch $capture])} {
+    add_pair ::watched $key $skew $launch $capture
   }
-  lassign [dict get $::crossings $key] count low high worst worst_launch worst_capture
-  if {abs($skew) > abs($worst)} {
-    lassign [list $skew $launch $capture] worst worst_launch worst_capture
-  }
-  dict set ::crossings $key [list [incr count] [expr {min($low, $skew)}] [expr {max($high, $skew)}] \
-    $worst $worst_launch $worst_capture]
 }
 
 dict for {name facts} $registers {
@@ -452,6 +464,25 @@ foreach key [lsort [dict keys $crossings]] {
 foreach key [dict get $expected_crossings $design] {
   if {![dict exists $crossings $key]} {
     miss "skew [join $key { -> }]: no register pair"
+  }
+}
+
+if {$watch ne ""} {
+  say ""
+  say "WATCHED CROSSING SKEW $watch"
+  say [format "%-9s %-9s %9s %8s %8s %8s %8s  %-6s %s" launch capture pairs min_ps max_ps worst_ps \
+    limit_ps result "launch_register capture_register"]
+  if {![dict size $watched]} {
+    miss "watch: no crossing pair has a register matching $watch"
+  }
+  foreach key [lsort [dict keys $watched]] {
+    lassign [dict get $watched $key] count low high worst worst_launch worst_capture
+    set result [expr {abs($worst) <= $skew_limit ? "pass" : "fail"}]
+    say [format "%-9s %-9s %9d %8.1f %8.1f %8.1f %8.1f  %-6s %s %s" {*}$key $count $low $high $worst \
+      $skew_limit $result $worst_launch $worst_capture]
+    if {$result eq "fail"} {
+      miss "watched skew [join $key { -> }]: [format %+.1f $worst] ps from $worst_launch to $worst_capture, limit $skew_limit ps"
+    }
   }
 }
 
