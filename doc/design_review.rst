@@ -96,11 +96,14 @@ this table; one marked "planned" does not exist yet, and one marked
        count (``make top-channel-tracks``) and the congestion map in
        ``runs/top-19.rst``. The channels pass: column 0's upper channel
        carries 390 nets on 736 tracks, and no band is over 55% used (run
-       top-19). The route fails: run top-22 left 50,830 overflow, over lane 5
-       under the pilot buffer, in the climb beside the hub to column 0 and
-       across the notch (16,295 in top-19, before the hold repair's
-       buffers). Most of the 231,547 of the earlier trials came from the
-       router's view of the lanes (``runs/top-18.rst``).
+       top-19), and no band is over 68% used in run top-24
+       (``runs/top-24.rst``). The route fails: run top-24 left 21,563
+       overflow, 9,687 of it in the notch's blockage at its northeast corner
+       and the rest up column 1's west side, where column 0's window climbs
+       from the spine over one 16.7 um macro column (top-22: 50,830, most of
+       it over lane 5 under the pilot buffer, which now stands in the spine).
+       Most of the 231,547 of the earlier trials came from the router's view
+       of the lanes (``runs/top-18.rst``).
    * - 7
      - The stage budgets had been made with fast-corner flop numbers. At SS
        an RVT scan flop needs 91 ps from clock to output and 36 ps of setup.
@@ -113,9 +116,8 @@ this table; one marked "planned" does not exist yet, and one marked
      - ``signoff`` timing (slack) at SS including OCV, uncertainty, scan
        flops and clock gates, and the flat timing script across the
        boundary. The lane passes sign-off and flat timing alone (run lane-9).
-       The placed top misses by 75.6 ps on one bit of column 0's word
-       register, and by 27.4 ps on the pilot buffer's flags into the arm
-       decision (run top-22, -119.6 and -71.4 ps against -44 ps).
+       The placed top meets the plan's -44 ps with no endpoint failing
+       (run top-24, worst +1.1 ps at SS; top-22: -119.6 ps).
    * - 8
      - In shift a test mux went around the divider flop, so flops on the
        divided clocks saw their edge about 88 ps sooner than in function.

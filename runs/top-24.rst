@@ -118,3 +118,33 @@ the detector's signals share.
 
 .. image:: top-24_congestion.png
    :alt: overflow of top-24's global route, at the notch's corner and up column 1's west side
+
+Channel tracks (``scripts/channel_tracks.py`` on the global route's guides):
+nets against horizontal tracks where the route crosses each band at each
+column's middle and each macro column::
+
+         band (um)   cut x              M2              M4              M6             all
+   0.00-32.16     104.4   233/824    28%   210/669    31%   136/502    27%   579/1995   29%
+   0.00-32.16     156.6   412/824    50%   443/669    66%   238/502    47%  1093/1995   55%
+   0.00-32.16     208.8   265/824    32%   311/669    46%   148/502    29%   724/1995   36%
+   0.00-32.16     260.9   283/824    34%   428/669    64%   223/502    44%   934/1995   47%
+ 116.40-128.26    104.4   110/303    36%    74/246    30%    43/185    23%   227/734    31%
+ 116.40-128.26    156.6   177/303    58%   168/246    68%    94/185    51%   439/734    60%
+ 116.40-128.26    208.8   130/303    43%   121/246    49%    72/185    39%   323/734    44%
+ 116.40-128.26    260.9    83/303    27%    74/246    30%    49/185    26%   206/734    28%
+ 212.52-224.40     52.2   136/304    45%   146/247    59%    49/185    26%   331/736    45%
+ 212.52-224.40    104.4   144/304    47%   158/247    64%    77/185    42%   379/736    51%
+ 212.52-224.40    156.6   102/304    34%   119/247    48%    70/185    38%   291/736    40%
+ 212.52-224.40    208.8    69/304    23%    49/247    20%    40/185    22%   158/736    21%
+ 212.52-224.40    260.9    14/304     5%    35/247    14%    17/185     9%    66/736     9%
+ 308.64-320.76     52.2   101/310    33%    57/252    23%    16/189     8%   174/751    23%
+ 308.64-320.76    104.4   190/310    61%   113/252    45%    33/189    17%   336/751    45%
+ 308.64-320.76    156.6   101/310    33%    71/252    28%    21/189    11%   193/751    26%
+ 308.64-320.76    208.8    30/310    10%    13/252     5%    19/189    10%    62/751     8%
+ 308.64-320.76    260.9    20/310     6%    18/252     7%     3/189     2%    41/751     5%
+
+No band is over 68% used. The horizontal channels are not what overflows;
+the climb is. Counting the guides that cross y = 100 um (row S) on the
+vertical layers: 165 nets on M7 and 92 on M5 over the macro column of
+``u_coef0/u_ram_a``, 529 on M7 over lane S1, and 39 through the notch's
+blockage.
