@@ -246,6 +246,59 @@ foreach {clock gate} {clk_div2 u_clk.u_gate_div2.u_icg clk_div4 u_clk.u_gate_div
 }
 estimate_parasitics -placement
 
+# LEAVES TO ONE ARRIVAL
+# After the steps above the top's registers still spread over about 225 ps
+# at the slow corner (run top-24: clk registers from 475 to 700 ps, most of
+# them below 650, clk_div2 at 500 and clk_div4 from 475 to 600), and the
+# worst setup paths after the tree's repair were crossings from clk into the
+# divided clocks: the pilot buffer's capture flag into the detector
+# (-222.0 ps) and the clock unit's stretch count into the compactor's
+# outputs (-206.3 ps). Every leaf net of the three clocks whose registers
+# stand, on the mean, a step or more ahead of the 90th percentile of the clk
+# registers gets delay buffers at its driver. The clock unit's own registers
+# stay early, as above. On top-24's placement (trial top-25) 708 leaf nets
+# took 1,228 buffers, the clk registers then stood from 550 to 700 ps,
+# clk_div2 at 600 and clk_div4 from 525 to 600, and setup after the tree's
+# repair went from -222.0 to -172.1 ps, with hold at FF from -90.0 to
+# -142.4 ps.
+set leaves [dict create]
+set clk_times {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  if { $clock ni {clk clk_div2 clk_div4} } {
+    continue
+  }
+  dict for {pin corners} $pins {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [string match u_clk.* [[$iterm getInst] getName]] } {
+      continue
+    }
+    if { $clock == "clk" } {
+      lappend clk_times $time
+    }
+    dict lappend leaves [[$iterm getNet] getName] [list $pin $time]
+  }
+}
+set clk_times [lsort -real $clk_times]
+set target [lindex $clk_times [expr { int(0.9 * [llength $clk_times]) }]]
+set padded 0
+set added 0
+dict for {name sinks} $leaves {
+  set pins [lmap sink $sinks {lindex $sink 0}]
+  set count [expr { int(($target - [slow_mean [lmap sink $sinks {lindex $sink 1}]]) / $step) }]
+  if { $count < 1 } {
+    continue
+  }
+  for { set k 0 } { $k < $count } { incr k } {
+    insert_buffer -buffer_cell $::delay_cell -load_pins $pins -buffer_name clock_level -net_name clock_level_net
+  }
+  incr padded
+  incr added $count
+}
+utl::info FLW 925 [format "%d leaf nets got %d delay buffers, aimed at the clk registers' 90th percentile of %.1f ps" \
+  $padded $added $target]
+estimate_parasitics -placement
+
 # REGISTERS BY BRANCH
 # The top's registers that only the clk branch's gate or the clk_div2 gate
 # feeds, with their clock nets and places.
@@ -360,6 +413,44 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
+
+# The lanes' clk_div2 pins stood about 100 ps ahead of their clk pins (run
+# top-24: 235 against 336 ps at the slow corner), which the lane's own clk to
+# clk_div2 crossings take as skew. Their gate gets delay buffers on its
+# clock input until the two means are within a step.
+proc lane_pin_mean { clock } {
+  set times {}
+  foreach pin [get_pins u_lane*/$clock] {
+    set time [slow_arrival $pin]
+    if { $time == "" } {
+      utl::warn FLW 927 "[get_full_name $pin] has no clock arrival"
+      continue
+    }
+    lappend times $time
+  }
+  if { ![llength $times] } {
+    return ""
+  }
+  return [slow_mean $times]
+}
+# The arrivals are read from the timing graph, which a slack query brings up
+# to date after the placement's parasitics.
+foreach name [sta::scenes] {
+  sta::worst_slack_scene [sta::find_scene $name] max
+}
+set lane_clk_mean [lane_pin_mean clk]
+set lane_div2_mean [lane_pin_mean clk_div2]
+if { $lane_clk_mean == "" || $lane_div2_mean == "" } {
+  utl::error FLW 928 "the lanes' clock pins have no arrival"
+}
+set count [expr { int(($lane_clk_mean - $lane_div2_mean) / $step + 0.5) }]
+for { set k 0 } { $k < $count } { incr k } {
+  insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins clone_lanes_u_clk.u_gate_div2.u_icg/CLK] \
+    -buffer_name clock_lane_div2 -net_name clock_lane_div2_net
+}
+estimate_parasitics -placement
+utl::info FLW 926 [format "lanes' clk_div2 gate: %d delay buffers, pins at %.1f ps against their clk pins' %.1f ps" \
+  $count $lane_div2_mean $lane_clk_mean]
 
 top_arrivals 4_tree
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
