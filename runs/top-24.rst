@@ -148,3 +148,50 @@ the climb is. Counting the guides that cross y = 100 um (row S) on the
 vertical layers: 165 nets on M7 and 92 on M5 over the macro column of
 ``u_coef0/u_ram_a``, 529 on M7 over lane S1, and 39 through the notch's
 blockage.
+
+Trial top-25: leaves to one arrival
+-----------------------------------
+
+A tree of the flow of commit 402db92 on top-24's placement, in the work
+tree at three threads (top-25, not routed). After the divided clocks'
+padding, every leaf net of ``clk``, ``clk_div2`` and ``clk_div4`` that
+stands a step (30 ps) or more ahead of the ``clk`` registers' 90th
+percentile gets delay buffers at its driver (708 nets, 1,228 buffers), and
+the lanes' ``clk_div2`` gate gets four, up to their ``clk`` pins::
+
+  top 4_cts: slow  setup WNS  -172.1  TNS    -45379.4  hold WNS  -29.8 ps
+  top 4_cts: fast  setup WNS   101.6  TNS         0.0  hold WNS -142.4 ps
+  top 4_cts: registers  clk_div2 slow     541  arrival  236.1 to  622.2, mean  601.7 ps
+  top 4_cts: registers  clk_div4 slow     613  arrival  549.6 to  597.0, mean  571.1 ps
+  top 4_cts: lane pins  clk      slow       8  arrival  322.3 to  408.9, mean  367.7 ps
+  top 4_cts: lane pins  clk_div2 slow       8  arrival  236.1 to  394.7, mean  339.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree's repair, placement parasitics
+     - top-24
+     - top-25
+   * - setup WNS, TNS at SS
+     - -222.0 ps, -57,432 ps
+     - -172.1 ps, -45,379 ps
+   * - hold WNS at SS / FF
+     - +10.4 / -90.0 ps
+     - -29.8 / -142.4 ps
+   * - the top's own ``clk`` registers at SS
+     - 475 to 700 ps
+     - 550 to 700 ps
+   * - ``clk_div2`` and ``clk_div4`` means against ``clk``'s
+     - 75 and 41 ps ahead
+     - 30 and 61 ps ahead
+   * - lanes' ``clk_div2`` pins against their ``clk`` pins
+     - 100 ps ahead
+     - 28 ps ahead
+
+The hold misses at FF are the clock unit's divider count into the
+compactor's 256 output registers (-142.4 ps, 222 endpoints); the clock
+unit's registers are left early for the reset synchronizer, and the same
+endpoints miss setup from the clock unit's stretch count, so the hold
+repair cannot add delay there. The compactor stands 170 um east of the
+clock unit. Neither setup nor hold closes on that path while both ends keep
+their places and their arrivals.
