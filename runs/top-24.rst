@@ -195,3 +195,8 @@ endpoints miss setup from the clock unit's stretch count, so the hold
 repair cannot add delay there. The compactor stands 170 um east of the
 clock unit. Neither setup nor hold closes on that path while both ends keep
 their places and their arrivals.
+
+Top-25's global route, at three threads, left 25,074 overflow against
+top-24's 21,563: the spine's rose from 723 to 2,915 in the congestion
+report, where most of the 1,228 delay buffers stand, and the notch's from
+9,687 to 10,241. Top-25 was not routed further.
