@@ -31,6 +31,30 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] scan.tcl]
 top_scan_stitch {32 33 34 35 36 37 38 39} 40 ring_clk_g scan_in scan_out $::env(SCAN_SYNC_FIRST)
 
+# COLUMN 0'S WINDOW
+# Column 0's bank stands in its upper channel, and its 384 window inputs
+# come from the hub at the notch's east edge. Their straight lines cross the
+# notch, the design repair put their buffers at its northeast corner, and
+# the global route then climbed over the one macro column beside the notch
+# and overflowed there and in the notch's blockage (run top-24). Each input
+# gets a buffer in the upper channel at the east end of column 1, so that
+# the window climbs over column 1 and crosses to column 0 in the channel.
+# On top-24's synthesis and floorplan (trial top-26, a global route of the
+# placed top without its tree) the overflow fell from 13,546 to 4,323, in
+# the notch from 6,974 to 1,425, for 0.6% more wire.
+estimate_parasitics -placement
+set waypoint [list [um [expr { 2 * $pitch - $column_gap / 2 }]] [um [expr { $row_y(B) - $channel / 2 }]]]
+set waypoints 0
+foreach pin [get_pins -quiet {u_bcast0/window_o*/D}] {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location $waypoint \
+    -buffer_name column0_window -net_name column0_window_net
+  incr waypoints
+}
+if { $waypoints != 384 } {
+  utl::error FLW 941 "column 0's bank has $waypoints window inputs, expected 384"
+}
+utl::info FLW 942 "column 0's window: $waypoints buffers at $waypoint um"
+
 # REPAIR
 # The ports are buffered after placement, and the parasitics are estimated
 # again after each change of the netlist.
