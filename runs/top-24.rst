@@ -200,3 +200,91 @@ Top-25's global route, at three threads, left 25,074 overflow against
 top-24's 21,563: the spine's rose from 723 to 2,915 in the congestion
 report, where most of the 1,228 delay buffers stand, and the notch's from
 9,687 to 10,241. Top-25 was not routed further.
+
+Detailed route
+--------------
+
+Four passes at twelve threads, 95 minutes::
+
+  [INFO DRT-0199]   Number of violations = 92499.
+  [INFO DRT-0199]   Number of violations = 52895.
+  [INFO DRT-0199]   Number of violations = 44732.
+  [INFO DRT-0199]   Number of violations = 30064.
+
+Top-22's two passes had left 498,591 and 279,189. The finish, the GDS
+(``make top-gds``) and the hand-off views followed.
+
+Sign-off
+--------
+
+``make signoff`` ran the top's sign-off at eight threads (30 minutes, most
+of it drc). The netlist is read by every check again. What it printed for
+the checks that miss, without the pending rows' text::
+
+  fail setup/func/SS: -0.32945 ns (at least 0), u_clk.reset_q$_DFF_P_/QN to u_det/frm_est_o[2]$_SDFFE_PN0P_/D; 949 of 24260 endpoints miss, by 57.65 ns in all
+  fail hold/func/SS: -0.057819 ns (at least 0), scan_in[34] to u_pilot.buffer[0][858]$_DFFE_PP_/SI; 19 of 24225 endpoints miss, by 0.1676 ns in all
+  fail hold/func/FF: -0.052144 ns (at least 0), u_phase.loop_step[15]$_SDFF_PN0_/QN to u_phase.lane_valid[1]$_SDFF_PN0_/D; 487 of 24225 endpoints miss, by 7.387 ns in all
+  fail hold/shift/SS: -0.085988 ns (at least 0), u_ring.write_addr[4]$_DFFE_PP_/QN to u_ring.overrun$_SDFFE_PN0P_/SI; 32 of 24118 endpoints miss, by 0.6316 ns in all
+  fail output_hold/shift/FF: -0.0804 ns (at least 0), u_ring.ring_data_o[2]$_SDFF_PN0_/QN to ring_data_o[2]; 27 of 368 endpoints miss, by 1.148 ns in all
+  fail port_skew/func/SS/clk: 0.11393 ns (at most 0.044445), u_hist.newer[97]$_SDFFE_PN0P_/CLK at 0.5719, mean 0.6858; 368 of 402 port registers over
+  fail slew/func/TT: 309.93 ps (at most 60), u_coef7/bank$_DFF_P_/CLK; 24 of 8359 pins over
+  fail slew/func/SS: 2235 pins over; worst wire33241/A 1.377 ns (at most 0.32), u_det/_15176_/B 1.275 ns (at most 0.32)
+  fail capacitance/func/SS: 32 pins over; worst u_bcast1/_738_/Y 107.4 fF (at most 92.16), u_bcast1/_758_/Y 107.1 fF (at most 92.16)
+  fail shorts: 245 shorts: VDD to VSS to _00047_ to _00049_, _08084_ to smp_data_i[50], net31687 to smp_data_i[74], older_row[23] to smp_data_i[30], _00252_ to _00259_ and 240 more
+  fail random: 4096 differences from the RTL in 64 random runs of 20000 cycles: u_lane7/bcast_i[0] in cycle 0, ...
+  OPEN  routing      3 of 40 items passed (29,102 violations in its list)
+  OPEN  drc          3 of 21 items passed (on 212 of the die's 1,056 windows)
+  SIGNOFF FAIL deveron_tr (not signed off): 15 passed; failed: gatesim, equiv, structure, crossings, power, ir, parasitics; open: rtl, routing, drc, lvs, slack, clocks, electrical
+
+Gatesim, equiv, structure, crossings, power, ir and parasitics failed on
+one item only: each had a pending row from top-22, when they could not read
+the netlist, and nothing failed under it (``remove the row``). Every other
+item of theirs passed: the gate-level simulation (24 items), the
+equivalence with ``scan_en`` and ``test_mode`` at 0, the structure and
+crossing checks, the power (248.8 mW, an estimate, since the macros' power
+is only what their Liberty states) and the static IR drop. Their pending
+rows are gone since.
+
+The rtl check's miss is the same as in top-19: the window copies of
+columns 0 to 2 start apart in its random runs (``signoff/pending``, now a
+``tool:`` row).
+
+The routing check's 29,102 violations lie 7,848 in the spine, 3,293 in the
+notch and 485 in the north strip; the rest along the climb beside the notch
+and over column 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at sign-off
+     - top-19
+     - top-22
+     - top-24
+   * - setup WNS at SS, failing endpoints
+     - -877.8 ps, 1,710
+     - -439.1 ps, 1,046
+     - -329.5 ps, 949
+   * - hold WNS at SS / FF, function
+     - -418.8 ps / n.a.
+     - -234.1 / -244.2 ps
+     - -57.8 / -52.1 ps
+   * - port skew, ``clk`` at SS
+     - 264 ps
+     - 70.2 ps
+     - 113.9 ps
+   * - clock slew at TT
+     - 451 ps
+     - 338 ps
+     - 309.9 ps
+   * - pins over the slew limit at SS
+     -
+     - 3,134
+     - 2,235
+   * - lvs shorts
+     - lane cell not drawn as its GDS
+     - 712
+     - 245
+   * - checks that could not read the netlist
+     - none
+     - seven
+     - none
