@@ -240,6 +240,25 @@ top-13 to top-16 built its clock tree on top-11's placement:
      -
      - chains by clock gate: hold before repair -158.8 against -334.6;
        53,796 overflow (``top-22.rst``)
+   * - top-24
+     - make signoff in a clean clone: GDS, views and sign-off (route
+       stopped after four passes, 30,064 violations)
+     - +1.1 placed, -222.0 after the tree, -329.5 at sign-off
+     - 0 placed, 949 at sign-off
+     - pilot buffer in the spine: 21,563 overflow; every sign-off check
+       reads the netlist (``top-24.rst``)
+   * - top-25
+     - 5_1, trial in the work tree on top-24's placement
+     - -172.1 after the tree
+     -
+     - leaves padded to one arrival: 25,074 overflow (``top-24.rst``)
+   * - top-26
+     - 3_5 and a global route without the tree, trial in the work tree
+     - +1.1 placed
+     - 0 placed
+     - column 0's window through the upper channel: 4,323 overflow
+       against 13,546 for top-24's placement routed the same way
+       (``top-24.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -252,6 +271,7 @@ region trials), ``top-13.rst`` (the top's clock tree), ``top-18.rst`` (the
 global router's view of the lanes), ``top-19.rst`` (the first routed top), ``top-20.rst`` (the arm decision
 and the tree's root, gates and buffers), ``top-21.rst`` (the coefficient
 write bus and the arm decision's inputs), ``top-22.rst`` (make signoff from
-a clean clone),
+a clean clone), ``top-24.rst`` (the pilot buffer in the spine, sign-off on
+a netlist that every check reads, and the trials top-25 and top-26),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).

@@ -288,3 +288,28 @@ and over column 1.
      - none
      - seven
      - none
+
+Trial top-26: column 0's window through the upper channel
+----------------------------------------------------------
+
+The window's 384 bits to column 0's bank climbed from the hub over the one
+macro column beside the notch, and the design repair had put their buffers
+at the notch's northeast corner (``wire33148`` and its like, at about
+105, 124 um). Flow of commit c670b1f: each input of the bank gets a buffer
+at the east end of column 1's upper channel (208.3, 218.4 um) before the
+design repair, so that the window climbs over column 1 and runs west in
+the channel. Top-24's synthesis and floorplan were placed again in the work
+tree, and both placements were routed globally the same way, without their
+trees (``global_route`` with the flow's routing view of the lanes and
+arguments)::
+
+                                  top-24's placement   top-26
+  overflow, router's final table        13,546          4,323
+  of it in the notch (report)            6,974          1,425
+  wirelength                         1,067,937 um   1,074,001 um
+
+The placed timing is unchanged (worst +1.1 ps at SS, no endpoint failing).
+What is left is mostly lane A0's bank (``u_coef2``) in the notch and over
+column 1's west macro column, and some of the window's nets that the
+router took over lane B1 from the crowded channel. All 384 buffers stand
+within 20 um of the aim.
