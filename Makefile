@@ -185,7 +185,8 @@ CI_OUT := build/ci
 
 .PHONY: ci-function-lane ci-function-top ci-early-lane ci-early-top
 
-ci: ci-function-lane ci-function-top lane-place lane-check lane-check-fails ci-early-lane ci-early-top reset-x
+ci: ci-function-lane ci-function-top lane-place lane-check lane-check-fails ci-early-lane ci-early-top reset-x \
+  window-copies window-copies-fails
 
 ci-function-lane:
 	signoff run signoff/deveron_lane.toml --only lock,design,bench,coverage,mutants -j 2 --out $(CI_OUT)/lane_function
@@ -202,6 +203,23 @@ ci-early-top: lane-place
 	$(MAKE) --no-print-directory top-lane-views
 	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/deveron_tr.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top_early
+
+# WINDOW COPIES
+# Stands in for the sign-off rtl check's random comparison, which starts the
+# three window copies apart (signoff/pending). The copies must merge into one
+# register in the RTL, and must not when one copy's load is inverted.
+.PHONY: window-copies window-copies-fails
+window-copies:
+	scripts/window_copies.sh
+
+window-copies-fails:
+	mkdir -p build/window_copies
+	python3 -c "import sys; s = open('rtl/deveron_tr.sv').read(); i = s.index('bcast_pipe u_bcast2 ('); \
+	  j = s.index('.load      (v)', i); open(sys.argv[1], 'w').write(s[:j] + '.load      (~v)' + s[j + 14:])" \
+	  build/window_copies/damaged_top.sv
+	if scripts/window_copies.sh build/window_copies/damaged_top.sv; then \
+	  echo "window copies: passed with column 2's load inverted"; exit 1; fi
+	@echo "window copies: failed with column 2's load inverted, as it must"
 
 # OWN SIMULATIONS
 .PHONY: reset-x scan-shift
