@@ -254,13 +254,16 @@ flat-timing:
 	scripts/flat_timing.sh --level $(FLAT_LEVEL) $(FLAT_OPTIONS) --watch '$(FLAT_DAMAGED)*'
 
 # The check must fail when the clock of one lane's output registers comes
-# 150 ps late, which takes their crossing from clk past the skew limit. The
-# miss must be on those registers' own pairs, which the flat timing also
-# reports on its own (the watch), because a top that already misses the
-# limit elsewhere names other registers as its worst pair (run top-22).
+# 400 ps late, which takes their crossing from clk past the skew limit from
+# anywhere within twice the limit: on run top-24's top, whose lane clk_div2
+# pins led by about 200 ps, a delay of 150 ps brought the pairs within the
+# limit. The miss must be on those registers' own pairs, which the flat
+# timing also reports on their own (the watch), because a top that already
+# misses the limit elsewhere names other registers as its worst pair (run
+# top-22).
 flat-timing-fails:
 	if scripts/flat_timing.sh --level $(FLAT_LEVEL) $(FLAT_OPTIONS) --modes func --corners SS \
-	    --out build/flat/damaged_$(FLAT_LEVEL) --delay '$(FLAT_DAMAGED)*/CLK=150' \
+	    --out build/flat/damaged_$(FLAT_LEVEL) --delay '$(FLAT_DAMAGED)*/CLK=400' \
 	    --watch '$(FLAT_DAMAGED)*'; then \
 	  echo "flat timing passed a lane with a delayed clock"; exit 1; fi
 	grep '^MISS watched skew clk -> clk_div2: ' build/flat/damaged_$(FLAT_LEVEL)/func_SS.rpt \

@@ -313,3 +313,46 @@ What is left is mostly lane A0's bank (``u_coef2``) in the notch and over
 column 1's west macro column, and some of the window's nets that the
 router took over lane B1 from the crowded channel. All 384 buffers stand
 within 20 um of the aim.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks. These passed, each with
+its fail test: the lane's floorplan and scan check, the lane's scan shift,
+the four-state reset simulation, the top's floorplan and scan check on the
+routed top (``check_top: all targets met``, SLVT 13.6% of 47,546 cells),
+and the top's scan shift on the final netlist (41 chains shift their
+length, 1,291 cycles, 27,995 scan flops with the lanes'; a top with one
+chain's enable damaged fails).
+
+Flat timing of both levels' final netlists and SPEFs (every loaded driver
+annotated), function mode::
+
+  INSERTION, SS
+  clk       lanes      19368    625.5    755.8    883.9    600.0  fail
+  clk_div2  lanes        272    517.3    671.4    760.4    710.0  fail
+  clk_div4  top          613    639.3    700.0    813.1    710.0  fail
+  DOMAIN SKEW, SS
+  clk           26498    608.0    889.9    281.9    100.0  fail   u_hist.newer[97] u_coef5/word_a[79]
+  clk_div2        805    517.3    760.4    243.0    100.0  fail   u_lane0/sym_o[4] u_lane5/sym_o[0]
+  clk_div4        613    639.3    813.1    173.8    100.0  fail   u_det/win_im[3] u_comp/frm_drop_count_o[15]
+  CROSSING SKEW, SS
+  clk       clk_div2       2993   -202.1    141.4   -202.1    100.0  fail   u_lane0/result_q[9] u_lane0/sym_o[25]
+  clk       clk_div4        665   -131.0    194.2    194.2    100.0  fail   u_clk.u_rst_sync.stable u_comp/frm_drop_count_o[15]
+  clk_div2  clk             345    -82.8    197.1    197.1    100.0  fail   u_lane0/sym_o[27] u_lane0/result_q[12]
+  clk_div4  clk             459   -128.5    198.7    198.7    100.0  fail   u_det/sample[14] u_coef7/word_b[42]
+
+At FF the insertion targets pass (566.2, 481.4 and 543.6 ps) and the skews
+miss (251.9 ps within ``clk``). Against top-22: the skew within ``clk``
+fell from 417.2 to 281.9 ps, within ``clk_div2`` from 355.0 to 243.0 and
+within ``clk_div4`` from 284.4 to 173.8, and the latest lane ``clk`` flop
+rose from 808.7 to 883.9 ps. The lanes' own ``clk`` to ``clk_div2`` pairs
+show the 100 ps by which their ``clk_div2`` pins led their ``clk`` pins
+after the tree, grown to about 200 ps in the route; the flow now pads the
+lanes' ``clk_div2`` gate (402db92). ``doc/clock_pairs.rst`` and
+``runs/signoff.csv`` come from this run.
+
+The flat timing fail test of commit cf130ac failed again as in top-22: the
+damaged run failed, but its worst pair named other registers. Its version
+with the watched pairs (commit d3b7aaa on) ran on the same results
+afterwards (below).
