@@ -131,11 +131,12 @@ this table; one marked "planned" does not exist yet, and one marked
        pairs in both modes, and ``signoff`` slack for shift-mode hold at FF.
        The lane passes both (run lane-9). The routed top of run top-19
        missed the insertion and skew targets in flat timing (lane ``clk``
-       flops up to 1,034 ps, skew within ``clk`` 672 ps). Run top-22's flat timing
-       improves on it and still misses: lane ``clk`` flops up to 808.7 ps,
-       skew within ``clk`` 417.2 ps and up to 216.4 ps at crossing pairs,
-       with 338 drivers only partly annotated (a cell and a net of one
-       name in its netlist).
+       flops up to 1,034 ps, skew within ``clk`` 672 ps). Run top-24's flat
+       timing, with every driver annotated, improves on it and still misses:
+       lane ``clk`` flops up to 883.9 ps at SS (566.2 ps at FF), skew within
+       ``clk`` 281.9 ps and up to 202.1 ps at crossing pairs (top-22: 417.2
+       and 216.4 ps). The top's sign-off misses hold by 86.0 ps in shift at
+       SS on the ring node's chain (run top-24).
    * - 9
      - The top's grid used only M7 to M9, and each macro's 7.1 mA per rail
        enters through its M4 stripes. Using the platform's via resistances,
@@ -145,9 +146,12 @@ this table; one marked "planned" does not exist yet, and one marked
      - Each macro gets an M5/M6 mesh from its M4 stripes up to M7. Of the 3%
        drop, 0.5% goes to the lane and 2.5% to the top.
      - ``signoff`` ir on both levels, with the supply sources named. The
-       lane passes (run lane-9). The top's grid check passes, but its ir
-       check could not run, because the power workload with ``ring_clk`` at
-       the function mode's 10 ns stops on the bench's watchdog (run top-19).
+       lane passes (run lane-9). The top's grid and ir checks pass (run
+       top-24): static drop 1.21% on VDD (8.49 mV) and 1.11% on VSS against
+       2.5%, with the workload's 248.8 mW, an estimate, since the macros'
+       power is only what their Liberty states. In run top-19 the ir check
+       could not run, because the power workload with ``ring_clk`` at the
+       function mode's 10 ns stopped on the bench's watchdog.
    * - 10
      - Three ring writes leave the request toggle at 1. A lone ``rst_n``
        zeroed the edge detector on the ``clk`` side, which then replayed the

@@ -356,3 +356,8 @@ The flat timing fail test of commit cf130ac failed again as in top-22: the
 damaged run failed, but its worst pair named other registers. Its version
 with the watched pairs (commit d3b7aaa on) ran on the same results
 afterwards (below).
+
+The ir check's static drop: 1.21% on VDD (8.49 mV at a clock buffer beside
+the hub) and 1.11% on VSS (7.75 mV at lane A0), against 2.5%, over the
+supplies' 15 pin shapes on M9 each, with the power workload's 248.8 mW (an
+estimate: the macros count only with what their Liberty states).
