@@ -353,9 +353,19 @@ lanes' ``clk_div2`` gate (402db92). ``doc/clock_pairs.rst`` and
 ``runs/signoff.csv`` come from this run.
 
 The flat timing fail test of commit cf130ac failed again as in top-22: the
-damaged run failed, but its worst pair named other registers. Its version
-with the watched pairs (commit d3b7aaa on) ran on the same results
-afterwards (below).
+damaged run failed, but its worst pair named other registers. The version
+with the watched pairs (d3b7aaa) then ran on the same results and did not
+hold either: the lanes' ``clk_div2`` pins led by about 200 ps, so the
+150 ps delay brought the watched pairs from -202 ps to between -45 and
++57 ps, within the limit. With a delay of 400 ps (0adcd57) it holds::
+
+  MISS watched skew clk -> clk_div2: +319.2 ps from u_clk.u_rst_sync.stable to u_lane0/sym_o[0], limit 100 ps
+  flat timing failed the lane with a delayed clock, as it must
+
+The sign-off checks whose only miss was a stale pending row ran again in
+the clone with the new rows (``signoff run --only``, its own output
+folder): structure, crossings, equiv, power, parasitics, gatesim and ir
+pass, and rtl stays open on its ``tool:`` row.
 
 The ir check's static drop: 1.21% on VDD (8.49 mV at a clock buffer beside
 the hub) and 1.11% on VSS (7.75 mV at lane A0), against 2.5%, over the
