@@ -259,6 +259,11 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - column 0's window through the upper channel: 4,323 overflow
        against 13,546 for top-24's placement routed the same way
        (``top-24.rst``)
+   * - top-27
+     - 5_1 and detailed route, trial in the work tree
+     - -197.5 after the tree
+     -
+     - both changes: 7,044 overflow (``top-24.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global

@@ -371,3 +371,33 @@ The ir check's static drop: 1.21% on VDD (8.49 mV at a clock buffer beside
 the hub) and 1.11% on VSS (7.75 mV at lane A0), against 2.5%, over the
 supplies' 15 pin shapes on M9 each, with the power workload's 248.8 mW (an
 estimate: the macros count only with what their Liberty states).
+
+Trial top-27: both changes through the tree and the global route
+-----------------------------------------------------------------
+
+The flow of commit c670b1f (the window through the upper channel and the
+leaves padded to one arrival) on top-24's synthesis and floorplan, in the
+work tree at eight and ten threads::
+
+  top 4_cts: slow  setup WNS  -197.5  TNS    -39230.9  hold WNS    5.4 ps
+  top 4_cts: fast  setup WNS   162.1  TNS         0.0  hold WNS  -66.0 ps
+  top 4_cts: registers  clk_div2 slow     541  arrival  256.5 to  576.4, mean  562.7 ps
+  top 4_cts: registers  clk_div4 slow     613  arrival  550.6 to  601.0, mean  570.0 ps
+  top 4_cts: lane pins  clk      slow       8  arrival  312.4 to  404.6, mean  369.5 ps
+  top 4_cts: lane pins  clk_div2 slow       8  arrival  256.5 to  415.1, mean  360.3 ps
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              564670        233108           41.28%             5 /  1 / 804
+  M3              688859        307856           44.69%             1 / 14 / 481
+  M4              570663        278445           48.79%             8 /  1 / 1064
+  M5              732418        321242           43.86%             1 /  7 / 569
+  M6              762793        190636           24.99%             5 /  1 / 3888
+  M7             1422720        499291           35.09%             1 /  4 / 238
+  Total          4742123       1830578           38.60%            21 / 28 / 7044
+
+Against top-24's tree and global route: setup after the tree's repair
+-197.5 ps instead of -222.0, hold at FF -66.0 ps instead of -90.0, the
+lanes' ``clk_div2`` pins 9 ps from their ``clk`` pins instead of 100, and
+7,044 overflow instead of 21,563 (1,541 delay buffers on 739 leaf nets).
+What is left: 1,370 in the notch, most of it lane A0's bank
+(``u_coef2``), and horizontal M6 in the channels and over lanes S2 and B1.
