@@ -8,7 +8,7 @@ anywhere between 8/7 and 2 samples per symbol, and hands on as many as sixteen
 symbols in each ``clk_div2`` cycle. Once per frame a pilot-aided detector
 measures the timing error, and the symbol position is corrected by it.
 
-We build it in ASAP7 as one top, ``deveron_tr``, over eight placements of one
+It is built in ASAP7 as one top, ``deveron_tr``, over eight placements of one
 hardened lane partition, ``deveron_lane``. The sixteen coefficient macros
 (``fakeram_256x128``) sit at the top, two beside each lane. Ports, registers
 and arithmetic are given in the Interface specification, and the Python
@@ -231,8 +231,8 @@ shift in 7.9 us at 100 MHz.
 Latency
 -------
 
-We count from the cycle in which the symbol's last sample is on the sample
-port (cycle 0) and follow the register that holds the symbol's data at the
+Latency counts from the cycle in which the symbol's last sample is on the
+sample port (cycle 0) and follows the register that holds the symbol's data at the
 end of each cycle.
 
 ============  =================================================================
@@ -284,7 +284,7 @@ left for logic and wire                        about 690       about 550
 =============================================  ==============  ================
 
 The clock OCV across the boundary is 5% of about 450 ps of tree on each side
-below the point where the lane and top trees part. For wire we take a
+below the point where the lane and top trees part. Wire is taken as a
 repeated M7 route at about 0.4 ps per um. This is a buffer of about 40 ps
 every 150 um plus 21 ps of RC per segment, from the platform's M7 figures of
 12.5 ohm and 0.147 fF per um.
@@ -371,7 +371,7 @@ The lane is 312 rows high (84.24 um), the first row count above the macro's
 * The die is 32 + 3 x 84.24 + 2 x 12 + 12 = 320.72 um high (spine, three
   rows, two channels, north strip).
 * A third of the width is 122.6 um and two fifths of the height is 128.3 um.
-  We make the notch 122.6 x 128.24 um so that row A of column 0 sits on it.
+  The notch is made 122.6 x 128.24 um so that row A of column 0 sits on it.
 * The block area is 367.82 x 320.72 - 122.6 x 128.24 = 102,240 um2.
 
 The lane width is reset from the first synthesis. The macro size and pin
@@ -490,7 +490,7 @@ Channel tracks
 ~~~~~~~~~~~~~~
 
 A 12 um channel holds 311 horizontal tracks on M2 (7 per 0.27 um row), 250 on
-M4 (0.048 um pitch) and 187 on M6 (0.064 um pitch), 748 in all. We count 70% as
+M4 (0.048 um pitch) and 187 on M6 (0.064 um pitch), 748 in all. 70% counts as
 usable after the power straps, the channel's own cells on M2 and pin access, so
 about 520. The busiest stretch is the upper channel in column 0. It carries the
 window (384), the controls, bank bit, reset and clocks of A0 and B0 (18) and

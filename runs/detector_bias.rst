@@ -5,7 +5,7 @@ The timing detector squares the captured pilot, correlates the squared
 samples with a DDS at the aliased symbol-rate bin and takes the angle with a
 CORDIC, after "Symbol Synchronization of Single-Carrier Signal with
 Ultra-Low Oversampling Rate Based on Polyphase Filter" (Wang, Song, Hu),
-sections 2.1 and 3. Two additions keep the bias low at our short captures:
+sections 2.1 and 3. Two additions keep the bias low at the block's short captures:
 
 * The squared samples are differenced before the correlation, so the DC
   term of the squared pilot cannot leak into the bin. The difference lags
@@ -20,7 +20,7 @@ Near a ratio of 2 the bin approaches half the sample rate and meets its own
 mirror, so above the threshold the buffer is first interpolated by two with
 a six-tap half-sample filter (155, -34, 7)/256.
 
-We swept the bit-exact model before its final rounding on noise-free signals
+The sweep runs the bit-exact model before its final rounding on noise-free signals
 from ``make_signal()``. For each ratio and INTERP setting, the bias at one
 timing offset is the mean error over 16 pilot alignments (pilot start
 symbols 40 to 55, each with its own data), and the table gives the worst of
@@ -92,7 +92,7 @@ Results (1/1000 symbol, the requirement is under 3.91):
 
 The script prints all 22 ratios of the sweep. With INTERP off the bias
 meets the limit from 8/7 to 1.96 and fails above it; with INTERP on it meets
-the limit over the whole range. We keep the threshold at 1.8, as the
+the limit over the whole range. The threshold stays at 1.8, as the
 specification sets it (``interp_for()`` returns true above 1.8), which
 leaves margin on both sides. The worst bias with the chosen setting is 1.02
 at ratio 2.

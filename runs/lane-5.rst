@@ -11,7 +11,7 @@ Floorplan
 ---------
 
 The die is derived in ``floorplan.tcl`` from the synthesized netlist. The
-routed lane must stand at 58%. From the scan netlist to routing we allow 12%
+routed lane must stand at 58%. From the scan netlist to routing 12% is allowed
 for the tree, repair and hold buffers. That is the low end of the 8 to 24%
 that signoff's closing notes give for ASAP7 blocks of this size, because the
 lane has 175 ps to spare inside at placement.

@@ -42,7 +42,7 @@ At ratio 2 every candidate lies on a whole sample, so the phase stays at 0
 while the position is below 2**12. One word of bank B therefore serves every
 symbol after the commit, and the symbols must be fully known.
 
-We take as control outputs every output except the symbol slots that carry
+The control outputs are every output except the symbol slots that carry
 coefficient products. The times follow the sections "Divider" and "Resets"
 of the interface specification.
 
@@ -109,7 +109,10 @@ after it started. The X correction then reaches the position, and
 cannot match, because ``rel`` is then a multiple of 8 and the launch step is
 47. A gate-level run in four states would still show X here. Resetting the
 two registers, six flops in the ``clk_div4`` domain, makes the run pass. The
-change belongs in ``rtl/timing_det.sv``, and we have not made it.
+change belongs in ``rtl/timing_det.sv``; commit 6aae341 made it there, and
+the run on the project RTL has passed since (the last time in run top-24's
+``make signoff``: every control output known after reset, 2,417 symbols,
+1 estimate, 3,293 ``clk`` cycles).
 
 The run without the divider pulse fails as it must::
 

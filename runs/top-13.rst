@@ -43,7 +43,7 @@ before the tree and hung on the register tree after it.
      - 443 / 840
      - -1,008 / -524
 
-What we learned:
+What the runs showed:
 
 - The builder copies a clock gate when it splits a gate's loads between a
   tree for blocks and one for registers (``clone_1_u_clk.u_gate_div4.u_icg``).

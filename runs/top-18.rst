@@ -25,7 +25,7 @@ The guides put 64,197 um of M3 and 25,047 um of M5 over the lanes, where
 both are blocked, and 820 um of M7. Removing the lanes from a copy doubled
 the M7 count (1,422,720). The router treats M7 over a block whose abstract
 blocks M6 as largely gone. The rule was not found in its documentation,
-so we varied the inputs:
+so the inputs were varied:
 
 .. list-table::
    :header-rows: 1

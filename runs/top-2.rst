@@ -81,7 +81,7 @@ path from ``pos`` or ``corr_add`` to ``pos``.
      - +296
 
 The variants were synthesized from the RTL of commit 6802fe3 before the
-correction was folded into the loop's steps. We took the fifth row. On the
+correction was folded into the loop's steps. The fifth row was taken. On the
 RTL with the folded correction the same settings gave 35,596 cells with
 8,181 flops and 9,040 inverters, 20.6% SLVT, +140 ps on ``clk`` and +378 ps
 on the loop.
