@@ -260,7 +260,8 @@ top-13 to top-16 built its clock tree on top-11's placement:
        against 13,546 for top-24's placement routed the same way
        (``top-24.rst``)
    * - top-27
-     - 5_1 and detailed route, trial in the work tree
+     - 5_2, trial in the work tree, detailed route stopped in its fourth
+       pass (20,962 violations after the third)
      - -197.5 after the tree
      -
      - both changes: 7,044 overflow (``top-24.rst``)

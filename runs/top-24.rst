@@ -401,3 +401,13 @@ lanes' ``clk_div2`` pins 9 ps from their ``clk`` pins instead of 100, and
 7,044 overflow instead of 21,563 (1,541 delay buffers on 739 leaf nets).
 What is left: 1,370 in the notch, most of it lane A0's bank
 (``u_coef2``), and horizontal M6 in the channels and over lanes S2 and B1.
+
+Top-27's detailed route, at ten threads, was stopped in its fourth pass to
+end the session's runs::
+
+  [INFO DRT-0199]   Number of violations = 52221.
+  [INFO DRT-0199]   Number of violations = 25025.
+  [INFO DRT-0199]   Number of violations = 20962.
+
+After two passes it stood below top-24's four (92,499, 52,895, 44,732 and
+30,064). It was not finished, and has no GDS or sign-off.
