@@ -456,35 +456,14 @@ top_arrivals 4_tree
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # REPAIR AFTER THE TREE
+# Setup is repaired here with both corners. Hold is repaired after this
+# session, in one session a corner and a mode (hold.tcl), because with both
+# corners loaded the divided clocks read the slow corner's latency up to their
+# gates at the fast corner too.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-# Both repairs are bounded, because a repair against a skewed tree stalls:
-# top-16's and top-19's setup repairs made no progress in 1,200 moves, and
-# top-19's hold repair took back 8% of its 3,561 endpoints' negative slack
-# in 1,650 moves. The hold buffers are held to 5% and 2% of the cells. The repair
-# stops with an error at that bound (RSZ-0060), after 1,294 buffers at 3%
-# in run top-21, and the flow goes on with the buffers it placed.
+# The repair is bounded, because a repair against a skewed tree stalls:
+# top-16's and top-19's setup repairs made no progress in 1,200 moves.
 repair_timing_helper -setup -skip_gate_cloning -max_iterations 1500
-detailed_placement
-estimate_parasitics -placement
-# The function's endpoints are repaired first, and the scan inputs after
-# them with a bound of their own. With chains stitched across the tree's
-# branches the scan inputs took 1,625 buffers, most of them in the north
-# strip, whose overflow then spread over lane 5 (run top-22). The chains now
-# take each clock gate's registers in one run, and the worst hold slack
-# before repair fell from -334.6 to -158.8 ps at SS (run top-23). Holding
-# scan_en at 0 does not take the scan inputs' checks out; a false path for
-# this session alone does.
-set scan_inputs [get_pins */SI]
-set_false_path -hold -to $scan_inputs
-if { [catch { repair_timing_helper -hold -max_buffer_percent 5 } message] } {
-  utl::warn FLW 923 "hold repair stopped at its bound: $message"
-}
-unset_path_exceptions -hold -to $scan_inputs
-detailed_placement
-estimate_parasitics -placement
-if { [catch { repair_timing_helper -hold -max_buffer_percent 2 } message] } {
-  utl::warn FLW 924 "the scan inputs' hold repair stopped at its bound: $message"
-}
 detailed_placement
 estimate_parasitics -placement
 top_arrivals 4_cts

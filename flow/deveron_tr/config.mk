@@ -168,9 +168,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # On top-19 the overflow was lowest after 10 passes (22,763 in the report's
 # sum; 26,994 after 15), and later passes took up to 5 minutes each.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The detailed router stops after its fourth pass, to bound the top's route
-# time: on top-19 the first pass took 20 minutes and left 73,954 violations,
-# and the second 22 minutes and 38,419; top-22's two passes left 279,189 on a
-# global route with 50,830 overflow. Later passes repair only the areas that
-# still fail. What is left stands in the sign-off's routing check.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The detailed router stops after its seventh pass, to bound the top's route
+# time. On top-19 the first pass took 20 minutes and left 73,954 violations;
+# top-22's two passes left 279,189 on a global route with 50,830 overflow.
+# On the trial top-27 (7,044 overflow, twelve threads) the first three passes
+# took 25, 26 and 14 minutes and left 52,221, 25,025 and 20,962. Later passes
+# repair only the areas that still fail. What is left stands in the
+# sign-off's routing check.
+export DETAILED_ROUTE_END_ITERATION = 6

@@ -1,0 +1,85 @@
+# HOLD REPAIR, ONE CORNER AND ONE MODE A SESSION
+# With both corners loaded, OpenSTA gives a generated clock the slow corner's
+# latency up to its source pin at the fast corner too. The divided clocks'
+# gates then read about 220 ps late at FF: on top-24's tree, clk_div2 came
+# out of its gate at 452 ps with both corners loaded and at 231 ps with the
+# fast corner alone, and a clk to clk_div2 pair that misses hold by 71 ps in
+# the first reading meets it by 73 ps in the second. The repair after the
+# tree put up to 400 ps of delay cells on such paths, which then missed setup
+# at SS (run top-24: the clock unit's stretch count into the compactor's
+# output registers, -70 ps behind three delay cells of 398 ps), and it left
+# the paths from the divided clocks into clk short at FF. Sign-off reads one
+# corner at a time. The tree's session repairs setup with both corners, and
+# hold is repaired here, in a session of its own for each corner and mode.
+#
+# HOLD_MODE func reads the flow's constraints (test mode and scan enable
+# free), and shift the shift mode's, in which clk also clocks the ring
+# domain through the clock mux and its copies; the flow's constraints stop clk
+# there, so that only these sessions see the ring chain's shift paths (run
+# top-24: -86.0 ps at SS).
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set mode $::env(HOLD_MODE)
+set corner $::env(CORNERS)
+if { [llength $corner] != 1 } {
+  utl::error FLW 950 "the hold repair reads one corner a session, not '$corner'"
+}
+
+read_db $::env(HOLD_IN)
+set ::clock_tree_built 1
+switch $mode {
+  func { read_sdc $::env(TOP_SDC) }
+  shift { read_sdc $::env(PROJECT_ROOT)/constraints/deveron_tr.shift.sdc }
+  default { utl::error FLW 951 "unknown hold repair mode '$mode'" }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+proc hold_state { when } {
+  set block [ord::get_db_block]
+  utl::info FLW 952 [format "%s %s %s: setup WNS %.1f ps, hold WNS %.1f ps, %d instances" \
+    $::mode $::corner $when [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength [$block getInsts]]]
+}
+hold_state before
+
+if { $mode eq "func" } {
+  # The function's endpoints are repaired first, and the scan inputs after
+  # them with a bound of their own. With chains stitched across the tree's
+  # branches the scan inputs took 1,625 buffers, most of them in the north
+  # strip, whose overflow then spread over lane 5 (run top-22). Holding
+  # scan_en at 0 does not take the scan inputs' checks out; a false path for
+  # this pass alone does. Both repairs are bounded, since a repair against a
+  # skewed tree stalls (run top-19: 8% of 3,561 endpoints' negative slack
+  # taken back in 1,650 moves); at its bound the repair stops with an error
+  # (RSZ-0060), and the flow goes on with the buffers it placed.
+  set scan_inputs [get_pins */SI]
+  set_false_path -hold -to $scan_inputs
+  if { [catch { repair_timing_helper -hold -max_buffer_percent 5 } message] } {
+    utl::warn FLW 953 "$corner: hold repair stopped at its bound: $message"
+  }
+  unset_path_exceptions -hold -to $scan_inputs
+  detailed_placement
+  estimate_parasitics -placement
+  if { [catch { repair_timing_helper -hold -max_buffer_percent 2 } message] } {
+    utl::warn FLW 954 "$corner: the scan inputs' hold repair stopped at its bound: $message"
+  }
+} else {
+  # Shift runs at 10 ns, so only hold binds.
+  if { [catch { repair_timing_helper -hold -max_buffer_percent 1 } message] } {
+    utl::warn FLW 955 "$corner: the shift mode's hold repair stopped at its bound: $message"
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+hold_state after
+
+write_db $::env(HOLD_OUT)
