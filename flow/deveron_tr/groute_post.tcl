@@ -32,23 +32,4 @@ proc top_lane_true_view { } {
   }
   utl::info FLW 938 "8 lanes back on the lane abstract"
 }
-# REPAIR ON THE GLOBAL ROUTE
-# The route's detours leave some nets far longer than at placement: in
-# top-24, a buffer in the detector drove 89 fF and its load took 581 ps at
-# SS, the worst setup path of the sign-off (-329.5 ps), among 2,235 pins over
-# the slew limit. The design repair runs again on the global route's
-# parasitics, with the lanes still on their routing view, and the moved
-# cells' nets are routed again. Timing repair is left out here: with both
-# corners loaded, the divided clocks' hold reads wrong at the fast corner
-# (hold.tcl).
-estimate_parasitics -global_routing
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-estimate_parasitics -global_routing
-utl::info FLW 960 [format "after the design repair on the global route: setup WNS %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-
 top_lane_true_view
