@@ -456,14 +456,6 @@ top_arrivals 4_tree
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # REPAIR AFTER THE TREE
-# Setup is repaired here with both corners. Hold is repaired after this
-# session, in one session a corner and a mode (hold.tcl), because with both
-# corners loaded the divided clocks read the slow corner's latency up to their
-# gates at the fast corner too.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-# The repair is bounded, because a repair against a skewed tree stalls:
-# top-16's and top-19's setup repairs made no progress in 1,200 moves.
-repair_timing_helper -setup -skip_gate_cloning -max_iterations 1500
-detailed_placement
-estimate_parasitics -placement
-top_arrivals 4_cts
+# Setup and hold are repaired after this session, in one session a corner
+# and a mode (repair.tcl), because with both corners loaded the divided
+# clocks read the other corner's latency up to their gates.

@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-replace top-check top-report top-image \
-  top-cts top-hold top-grt top-route top-final top-gds top-views top-routed-image top-congestion-map top-channel-tracks
+  top-cts top-repair top-grt top-route top-final top-gds top-views top-routed-image top-congestion-map top-channel-tracks
 
 # LANE VIEWS
 # Written from the lane flow's latest database until its own abstract exists.
@@ -55,34 +55,41 @@ top-route:
 
 top-final:
 	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
-	$(MAKE) --no-print-directory top-hold
+	$(MAKE) --no-print-directory top-repair
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(MAKE) --no-print-directory top-gds
 
-# HOLD
-# After the tree's session, which repairs setup with both corners, hold is
-# repaired in a session for each corner and mode (hold.tcl): with both
-# corners loaded, the divided clocks read the slow corner's latency up to
-# their gates at the fast corner as well. The sessions follow each other from
-# the tree's database, and the last one's result becomes the stage's
-# database. They run again when the tree is newer than their result.
-TOP_HOLD_STEPS := func:slow func:fast shift:slow shift:fast
+# REPAIR AFTER THE TREE
+# After the tree's session, setup and hold are repaired in a session for
+# each step, corner and mode (repair.tcl): with both corners loaded, the
+# divided clocks read the other corner's latency up to their gates. The
+# sessions follow each other from the tree's database, and the last one's
+# result becomes the stage's database. They run again when the tree is newer
+# than their result. The hold buffers at FF cost setup at SS, which the
+# second setup session takes back, and the last session mends the few hold
+# misses that it leaves. On top-28's tree (trial top-29): setup at SS -94.6 ps
+# (TNS -936 ps) after the first session, -184.6 ps (TNS -30,096 ps) after the
+# hold sessions, -98.3 ps (TNS -945 ps) after the second; hold at FF -9.0 ps
+# before the last session and +10.0 ps after it.
+TOP_REPAIR_STEPS ?= setup:func:slow hold:func:slow hold:func:fast hold:shift:slow hold:shift:fast \
+  setup:func:slow hold:func:fast
 
-top-hold:
+top-repair:
 	set -e; \
-	if [ ! -f $(TOP_RESULTS)/4_2_hold.odb ] || [ $(TOP_RESULTS)/4_2_hold.odb -ot $(TOP_RESULTS)/4_1_cts.odb ]; then \
-	  in=$(TOP_RESULTS)/4_1_cts.odb; \
-	  for step in $(TOP_HOLD_STEPS); do \
-	    mode=$${step%:*}; corner=$${step#*:}; out=$(TOP_RESULTS)/4_2_hold_$${mode}_$${corner}.odb; \
-	    HOLD_IN=$$in HOLD_OUT=$$out HOLD_MODE=$$mode \
-	      $(TOP_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/hold.tcl \
-	      RUN_LOG_NAME_STEM=4_2_hold_$${mode}_$${corner}; \
-	    in=$$out; \
+	if [ ! -f $(TOP_RESULTS)/4_2_repair.odb ] || [ $(TOP_RESULTS)/4_2_repair.odb -ot $(TOP_RESULTS)/4_1_cts.odb ]; then \
+	  in=$(TOP_RESULTS)/4_1_cts.odb; n=0; \
+	  for item in $(TOP_REPAIR_STEPS); do \
+	    step=$${item%%:*}; rest=$${item#*:}; mode=$${rest%:*}; corner=$${rest#*:}; n=$$((n + 1)); \
+	    name=4_2_$${n}_$${step}_$${mode}_$${corner}; \
+	    REPAIR_IN=$$in REPAIR_OUT=$(TOP_RESULTS)/$$name.odb REPAIR_STEP=$$step REPAIR_MODE=$$mode \
+	      $(TOP_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/repair.tcl \
+	      RUN_LOG_NAME_STEM=$$name; \
+	    in=$(TOP_RESULTS)/$$name.odb; \
 	  done; \
-	  cp $$in $(TOP_RESULTS)/4_2_hold.odb; \
+	  cp $$in $(TOP_RESULTS)/4_2_repair.odb; \
 	fi; \
-	cp -p $(TOP_RESULTS)/4_2_hold.odb $(TOP_RESULTS)/4_cts.odb
+	cp -p $(TOP_RESULTS)/4_2_repair.odb $(TOP_RESULTS)/4_cts.odb
 
 # GDS
 # The flow's merge draws the top with the lane's cell empty (config.mk), and

@@ -1,4 +1,4 @@
-# HOLD REPAIR, ONE CORNER AND ONE MODE A SESSION
+# REPAIR AFTER THE TREE, ONE CORNER AND ONE MODE A SESSION
 # With both corners loaded, OpenSTA gives a generated clock the slow corner's
 # latency up to its source pin at the fast corner too. The divided clocks'
 # gates then read about 220 ps late at FF: on top-24's tree, clk_div2 came
@@ -8,30 +8,35 @@
 # tree put up to 400 ps of delay cells on such paths, which then missed setup
 # at SS (run top-24: the clock unit's stretch count into the compactor's
 # output registers, -70 ps behind three delay cells of 398 ps), and it left
-# the paths from the divided clocks into clk short at FF. Sign-off reads one
-# corner at a time. The tree's session repairs setup with both corners, and
-# hold is repaired here, in a session of its own for each corner and mode.
+# the paths from the divided clocks into clk short at FF. Setup at SS reads
+# wrong too: on top-28's tree after its repair, the worst path from clk into
+# clk_div4 read -194.5 ps with both corners and -102.9 ps with SS alone.
+# Sign-off reads one corner at a time, and so does each repair session here.
 #
-# HOLD_MODE func reads the flow's constraints (test mode and scan enable
-# free), and shift the shift mode's, in which clk also clocks the ring
-# domain through the clock mux and its copies; the flow's constraints stop clk
-# there, so that only these sessions see the ring chain's shift paths (run
-# top-24: -86.0 ps at SS).
+# REPAIR_STEP setup or hold; REPAIR_MODE func reads the flow's constraints
+# (test mode and scan enable free), and shift the shift mode's, in which clk
+# also clocks the ring domain through the clock mux and its copies. The
+# flow's constraints stop clk there, so that only the shift sessions see the
+# ring chain's shift paths (run top-24: -86.0 ps at SS).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set mode $::env(HOLD_MODE)
+set step $::env(REPAIR_STEP)
+set mode $::env(REPAIR_MODE)
 set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
-  utl::error FLW 950 "the hold repair reads one corner a session, not '$corner'"
+  utl::error FLW 950 "the repair reads one corner a session, not '$corner'"
+}
+if { $step ni {setup hold} } {
+  utl::error FLW 956 "unknown repair step '$step'"
 }
 
-read_db $::env(HOLD_IN)
+read_db $::env(REPAIR_IN)
 set ::clock_tree_built 1
 switch $mode {
   func { read_sdc $::env(TOP_SDC) }
   shift { read_sdc $::env(PROJECT_ROOT)/constraints/deveron_tr.shift.sdc }
-  default { utl::error FLW 951 "unknown hold repair mode '$mode'" }
+  default { utl::error FLW 951 "unknown repair mode '$mode'" }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -43,15 +48,21 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-proc hold_state { when } {
+proc repair_state { when } {
   set block [ord::get_db_block]
-  utl::info FLW 952 [format "%s %s %s: setup WNS %.1f ps, hold WNS %.1f ps, %d instances" \
-    $::mode $::corner $when [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  utl::info FLW 952 [format "%s %s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d instances" \
+    $::step $::mode $::corner $when [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength [$block getInsts]]]
 }
-hold_state before
+repair_state before
 
-if { $mode eq "func" } {
+if { $step eq "setup" } {
+  # Bounded, because a repair against a skewed tree stalls: top-16's and
+  # top-19's setup repairs made no progress in 1,200 moves. Buffers are not
+  # removed, so that a later setup pass leaves the hold buffers in place.
+  repair_timing_helper -setup -skip_gate_cloning -skip_buffer_removal -max_iterations 1500
+} elseif { $mode eq "func" } {
   # The function's endpoints are repaired first, and the scan inputs after
   # them with a bound of their own. With chains stitched across the tree's
   # branches the scan inputs took 1,625 buffers, most of them in the north
@@ -80,6 +91,6 @@ if { $mode eq "func" } {
 }
 detailed_placement
 estimate_parasitics -placement
-hold_state after
+repair_state after
 
-write_db $::env(HOLD_OUT)
+write_db $::env(REPAIR_OUT)
