@@ -24,6 +24,11 @@ def read_report(path):
             continue
         if line in SECTIONS:
             section = line
+        elif line.startswith("WATCHED CROSSING SKEW ") and len(words) == 4:
+            # The pairs of the registers that the run watched on their own
+            # (flat_timing.sh --watch); the table keeps to the whole design.
+            section = "WATCHED"
+            report["watched"] = {"pattern": words[3], "pairs": {}}
         elif line.startswith("FLAT TIMING "):
             report["title"] = words[2:]
         elif words[0] in ("netlist", "parasitics") and len(words) == 3:
@@ -55,6 +60,9 @@ def read_report(path):
             launch, capture, pairs, low, high, worst, limit, result, start, end = words
             report["crossings"][(launch, capture)] = (int(pairs), float(low), float(high),
                                                      float(worst), result, start, end)
+        elif section == "WATCHED" and len(words) == 10:
+            launch, capture, pairs, low, high, worst, limit, result, start, end = words
+            report["watched"]["pairs"][(launch, capture)] = (int(pairs), float(worst), result)
         else:
             raise Unparsed(f"{path}:{number}: {line}")
     if "title" not in report:
