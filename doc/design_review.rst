@@ -97,11 +97,13 @@ this table; one marked "planned" does not exist yet, and one marked
        ``runs/top-19.rst``. The channels pass: column 0's upper channel
        carries 390 nets on 736 tracks, and no band is over 55% used (run
        top-19), and no band is over 68% used in run top-24
-       (``runs/top-24.rst``). The route fails: run top-24 left 21,563
-       overflow, 9,687 of it in the notch's blockage at its northeast corner
-       and the rest up column 1's west side, where column 0's window climbs
-       from the spine over one 16.7 um macro column (top-22: 50,830, most of
-       it over lane 5 under the pilot buffer, which now stands in the spine).
+       (``runs/top-24.rst``). The route fails: run top-28 left 7,303
+       overflow (``runs/top-28.rst``), most of it lane A0's bank in the
+       notch, nets over the lanes of column 1 and M6 in the channels. In
+       top-24 (21,563) column 0's window climbed from the spine over one
+       16.7 um macro column; it now runs through column 1's upper channel
+       (top-22: 50,830, most of it over lane 5 under the pilot buffer, which
+       now stands in the spine).
        Most of the 231,547 of the earlier trials came from the router's view
        of the lanes (``runs/top-18.rst``).
    * - 7
@@ -117,7 +119,8 @@ this table; one marked "planned" does not exist yet, and one marked
        flops and clock gates, and the flat timing script across the
        boundary. The lane passes sign-off and flat timing alone (run lane-9).
        The placed top meets the plan's -44 ps with no endpoint failing
-       (run top-24, worst +1.1 ps at SS; top-22: -119.6 ps).
+       (runs top-24 and top-28, worst +1.1 ps at SS; top-22: -119.6 ps).
+       The routed top misses it: -284.1 ps at SS in top-28's sign-off.
    * - 8
      - In shift a test mux went around the divider flop, so flops on the
        divided clocks saw their edge about 88 ps sooner than in function.
@@ -131,12 +134,14 @@ this table; one marked "planned" does not exist yet, and one marked
        pairs in both modes, and ``signoff`` slack for shift-mode hold at FF.
        The lane passes both (run lane-9). The routed top of run top-19
        missed the insertion and skew targets in flat timing (lane ``clk``
-       flops up to 1,034 ps, skew within ``clk`` 672 ps). Run top-24's flat
-       timing, with every driver annotated, improves on it and still misses:
-       lane ``clk`` flops up to 883.9 ps at SS (566.2 ps at FF), skew within
-       ``clk`` 281.9 ps and up to 202.1 ps at crossing pairs (top-22: 417.2
-       and 216.4 ps). The top's sign-off misses hold by 86.0 ps in shift at
-       SS on the ring node's chain (run top-24).
+       flops up to 1,034 ps, skew within ``clk`` 672 ps). Run top-28's flat
+       timing, with every driver annotated, still misses: lane ``clk`` flops
+       up to 897.4 ps at SS, skew within ``clk`` 328.3 ps and up to 345.5 ps
+       at crossing pairs; ``clk_div4`` passes within its domain (82.7 ps)
+       (top-24: 883.9, 281.9 and 202.1 ps). The top's sign-off misses hold in
+       shift by 56.0 ps at FF on the ring node's chain into the settings'
+       chain (run top-28; top-24: 86.0 ps at SS), after the flow's hold
+       repair took the shift mode into its own sessions.
    * - 9
      - The top's grid used only M7 to M9, and each macro's 7.1 mA per rail
        enters through its M4 stripes. Using the platform's via resistances,
@@ -146,10 +151,12 @@ this table; one marked "planned" does not exist yet, and one marked
      - Each macro gets an M5/M6 mesh from its M4 stripes up to M7. Of the 3%
        drop, 0.5% goes to the lane and 2.5% to the top.
      - ``signoff`` ir on both levels, with the supply sources named. The
-       lane passes (run lane-9). The top's grid and ir checks pass (run
-       top-24): static drop 1.21% on VDD (8.49 mV) and 1.11% on VSS against
-       2.5%, with the workload's 248.8 mW, an estimate, since the macros'
-       power is only what their Liberty states. In run top-19 the ir check
+       lane passes (run lane-9). The top's grid check passes. Its ir check
+       passed in run top-24 (1.21% on VDD, 1.11% on VSS against 2.5%) and
+       fails in top-28: 3.67% on VDD, 25.7 mV at two ``clk_g`` tree buffers
+       at the lower channel's west end, where its rows end at the notch;
+       VSS 1.74%. Both are estimates, since the macros' power is only what
+       their Liberty states. In run top-19 the ir check
        could not run, because the power workload with ``ring_clk`` at the
        function mode's 10 ns stopped on the bench's watchdog.
    * - 10

@@ -265,6 +265,19 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - -197.5 after the tree
      -
      - both changes: 7,044 overflow (``top-24.rst``)
+   * - top-28
+     - make signoff in a clean clone: GDS, views and sign-off (route
+       stopped after seven passes, 10,685 violations)
+     - +1.1 placed, -98.3 after the tree's repair, -284.1 at sign-off
+     - 0 placed, 603 at sign-off
+     - repair one corner at a time, window through the upper channel,
+       leaves padded: 7,303 overflow (``top-28.rst``)
+   * - top-29
+     - 4_2, trial in the work tree on top-28's tree
+     - -98.3 after the tree's repair
+     -
+     - the seven repair sessions, which top-28 then ran with the same
+       figures (``top-28.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -278,6 +291,7 @@ global router's view of the lanes), ``top-19.rst`` (the first routed top), ``top
 and the tree's root, gates and buffers), ``top-21.rst`` (the coefficient
 write bus and the arm decision's inputs), ``top-22.rst`` (make signoff from
 a clean clone), ``top-24.rst`` (the pilot buffer in the spine, sign-off on
-a netlist that every check reads, and the trials top-25 and top-26),
+a netlist that every check reads, and the trials top-25 to top-27),
+``top-28.rst`` (the repair one corner at a time, and the trial top-29),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
