@@ -227,7 +227,11 @@ around the ring node and the ``ring_data_o`` ports, where the bin (110, 310)
 stood at 98% after the tree's repair; the nets named most often are lane
 B1's bank write data (``u_coef6/u_ram_a.wdata``), the supplies,
 ``ring_data_o`` and the detector's. The spine's top rows are as dense and
-hold few, so density alone does not explain the hot spot.
+hold few, so density alone does not explain the hot spot. The spot lies in
+the strip just above lane B1's bank A macro (x = 104.4 to 121.1 um,
+mirrored, its pins on its east edge), where the ring node's registers
+(x = 109.8 to 130.6 um in the placement report) and the ``ring_data_o``
+ports (x = 110 to 115 um on the north edge) stand too.
 
 Sign-off
 --------
