@@ -278,6 +278,12 @@ top-13 to top-16 built its clock tree on top-11's placement:
      -
      - the seven repair sessions, which top-28 then ran with the same
        figures (``top-28.rst``)
+   * - top-30
+     - 3_3, trial in the work tree, stopped by the placer
+     -
+     -
+     - one site of padding on each side of every cell: the global
+       placement diverged (GPL-0305) (``top-28.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global

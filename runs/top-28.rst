@@ -104,6 +104,12 @@ The placer's target is 60%, and the spine as a whole holds about 57% after the
 tree's repair, but the cells crowd the rows nearest the lanes and the
 strip's west half.
 
+A first trial on the density (top-30, work tree, top-28's synthesis and
+floorplan): global placement with one site of padding on each side of every
+cell (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=1``, on make's command line)
+diverged (``GPL-0305``, an invalid step length) and wrote no placement. The
+flow is unchanged.
+
 Clock tree
 ----------
 
