@@ -117,7 +117,16 @@ export SCAN_SYNC_FIRST = *.meta*
 # only weighs the nets and is undone (GPL_KEEP_OVERFLOW of 0), and the ports
 # are buffered after placement, so that the held cells are the netlist's own.
 # placed.tcl then buffers the placed netlist.
+# The placement in regions runs until 5% of the cell area overflows its
+# bins, not the stock 10% (TOP_REGION_OVERFLOW, placed.tcl): at 10% (run
+# top-28) the hub, the pilot buffer and the north strip held 10 um bins at
+# 94 to 101% after global placement, against the target of 60%, while the
+# spine as a whole stood near 57%. The first placement of the whole die
+# diverges after its second timing-driven pass and goes back to its step at
+# about 25% overflow (GPL-0999, top-28 and trial top-31 alike, with either
+# target), so a lower target there changes nothing.
 export PLACE_DENSITY = 0.60
+export TOP_REGION_OVERFLOW = 0.05
 export GPL_KEEP_OVERFLOW = 0
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placed.tcl

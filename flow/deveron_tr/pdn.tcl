@@ -16,9 +16,12 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 # Cut pitches above M6 keep the via arrays apart by the deck's spacing, which
-# is wider than the technology LEF's.
+# is wider than the technology LEF's. The rails' connect to the M7 straps
+# stacks through V6 as well: without a cut pitch its V6 arrays stood 34 nm
+# apart across each strap, against the deck's 45 nm, which gave 25,717 V6
+# spacing markers in run top-28's sign-off.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 

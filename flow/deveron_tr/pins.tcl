@@ -71,7 +71,12 @@ place_edge $sym_pins {M4 M6} east $die_w $edge_margin [expr { $spine - $edge_mar
 
 # FRAMER AND RING
 # North edge over the column boundary nearest the hub, so that the detector's
-# and the settings' paths down to the hub run along the macro column.
+# and the settings' paths down to the hub run along the macro column. The
+# ring pins stand east of that column, over lane B1's west end: over lane
+# B1's bank A macro (run top-28), they, the ring node's registers, the
+# detector and the macro's write registers shared one spot of the strip,
+# which held 3,462 of the detailed route's 10,685 violations. The ring
+# node's paths to the settings cross into clk through its handshake.
 set frm_pins [concat frm_pilot_req_i [bus frm_pilot_idx_i 16] frm_restart_ack_i \
   [bus frm_sym_idx_o 16] frm_restart_o frm_est_valid_o [bus frm_est_o 8] \
   [bus frm_status_o 4] frm_drop_o [bus frm_drop_count_o 16]]
@@ -79,8 +84,8 @@ set ring_pins [concat [bus ring_data_i 16] ring_frame_i [bus ring_data_o 16] rin
 set frm_span  [expr { round(20.0 * $dbu) }]
 set ring_span [expr { round(10.0 * $dbu) }]
 place_edge $frm_pins {M5 M7} north $die_h [expr { $notch_w - $frm_span }] $notch_w
-place_edge $ring_pins {M5 M7} north $die_h [expr { $notch_w + $column_gap }] \
-  [expr { $notch_w + $column_gap + $ring_span }]
+set ring_x0   [expr { $pitch + $ram_w + $gap + round(4.0 * $dbu) }]
+place_edge $ring_pins {M5 M7} north $die_h $ring_x0 [expr { $ring_x0 + $ring_span }]
 
 # SCAN
 # Each lane's chains leave by the edge nearest its row, under or over its own
@@ -111,7 +116,7 @@ place_edge [chain_pins [lane_chains 0]] {M5} south 0 \
 place_edge [chain_pins [lane_chains 1]] {M5} south 0 \
   [expr { 2 * $pitch + $ram_w }] [expr { 2 * $pitch + $ram_w + $lane_w }]
 
-set ring_end [expr { $notch_w + $column_gap + $ring_span }]
+set ring_end [expr { $ring_x0 + $ring_span }]
 place_edge [chain_pins 40] {M5} north $die_h [expr { $ring_end + $edge_margin }] \
   [expr { $ring_end + 2 * $edge_margin }]
 place_edge [chain_pins [lane_chains {2 5}]] {M5} north $die_h \

@@ -14,7 +14,8 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-global_placement -density [place_density_with_lb_addon] -timing_driven -keep_resize_below_overflow 0
+global_placement -density [place_density_with_lb_addon] -timing_driven -keep_resize_below_overflow 0 \
+  -overflow $::env(TOP_REGION_OVERFLOW)
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

@@ -83,7 +83,7 @@ proc unit_group { group patterns } {
 }
 
 set ::claims [dict create]
-set order {hub pilot comp north column0 column2}
+set order {hub pilot comp north column0 column2 coef_b1 coef_b2}
 # The detector's arm and status registers, its tick and the requested index
 # go to the hub, with the phase controller's. The arm decision reads the
 # request in the north strip and the symbol index in the hub, and its gates,
@@ -122,8 +122,14 @@ foreach name $pilot_outputs {
   }
 }
 fan_in pilot $pilot_seeds
-unit_group column0 {u_bcast0/* u_coef2/word* u_coef2/part*}
+unit_group column0 {u_bcast0/* u_coef2/word* u_coef2/part* u_coef5/word* u_coef5/part*}
 unit_group column2 {u_bcast2/*}
+# Row B's coefficient banks stand in the upper channel under their tiles, as
+# the plan has it; B0's joins column 0's box. Left to the placer they stood
+# in the north strip, 34 to 41 um2 of write registers in each 10 um bin,
+# beside the detector's 45 to 55 (trial top-31, after global placement).
+unit_group coef_b1 {u_coef6/word* u_coef6/part*}
+unit_group coef_b2 {u_coef7/word* u_coef7/part*}
 unit_group comp {u_comp/*}
 unit_group hub {u_smp.* u_hist.* u_phase.* u_clk.* u_set.* u_bcast1/*}
 
@@ -142,7 +148,7 @@ dict for {name groups} $::claims {
 }
 utl::info FLW 904 "$shared gates reached by two groups go to the first of $order"
 
-set area [dict create hub 0.0 pilot 0.0 comp 0.0 north 0.0 column0 0.0 column2 0.0]
+set area [dict create hub 0.0 pilot 0.0 comp 0.0 north 0.0 column0 0.0 column2 0.0 coef_b1 0.0 coef_b2 0.0]
 dict for {name group} $::owner {
   set master [[$block findInst $name] getMaster]
   dict set area $group [expr { [dict get $area $group] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
@@ -177,8 +183,13 @@ proc box_width { area height {own_growth ""} } {
   return [expr { (($width + $site_w - 1) / $site_w) * $site_w }]
 }
 
-set north_w [box_width [dict get $area north] [expr { $north_top - $north_bottom }]]
-set north_x0 [expr { max(0, $notch_w - $north_w / 2) }]
+# The detector and the ring node take the strip's whole width. A box sized
+# for their synthesized area (0.4 to 208.3 um) held 1,332 um2 of placed cells
+# in 2,413 um2 of free area (GPL-1004 in run top-28), 56% before any repair,
+# against the placer's target of 60%; the repairs then took its 10 um bins
+# over lane B1's bank A to 98%.
+set north_x0 0
+set north_w $die_w
 # Column 0's broadcast bank stands in the channel between A0 and B0, whose
 # window pins both face it. Placed by the pull of its inputs, it stood in
 # column 1's lower channel, and its outputs crossed the lanes and the notch,
@@ -208,14 +219,16 @@ array set boxes [list \
   pilot [list $hub_x1 $spine_bottom $pilot_x1 $spine_top] \
   comp  [list [expr { $die_w - [box_width [dict get $area comp] $spine_h] }] $spine_bottom $die_w $spine_top] \
   north [list $north_x0 $north_bottom [expr { min($die_w, $north_x0 + $north_w) }] $north_top] \
-  column0 [list 0 $column0_bottom $tile_w $column0_top]]
+  column0 [list 0 $column0_bottom $tile_w $column0_top] \
+  coef_b1 [list $pitch $column0_bottom [expr { $pitch + $tile_w }] $column0_top] \
+  coef_b2 [list [expr { 2 * $pitch }] $column0_bottom $die_w $column0_top]]
 set column2_x1 [expr { min([$lane1_box xMax], [lindex $boxes(comp) 0]) }]
 set boxes(column2) [list $column2_x0 $spine_bottom $column2_x1 $spine_top]
 if { [box_width [dict get $area column2] $spine_h] > $column2_x1 - $column2_x0 } {
   utl::error FLW 907 "column 2's bank does not fit between the pilot buffer or lane S2's west edge and the compactor"
 }
 
-foreach name {hub pilot comp north column0 column2} {
+foreach name $order {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$boxes($name)

@@ -57,6 +57,55 @@ proc repair_state { when } {
 }
 repair_state before
 
+# SETUP-CRITICAL NETS
+# A hold session reads one corner, so at FF it does not see what a delay cell
+# costs at SS. In run top-28 the last hold session put a delay cell of 111 ps
+# at SS on the sample valid register's output, the start of the worst setup
+# path at sign-off (-284.1 ps). Each setup session therefore writes the nets
+# of the paths that end within REPAIR_SETUP_GUARD of failing at SS, and the
+# hold sessions after it leave those nets alone (dont_touch for the session
+# only): a hold miss behind such a net is mended further on, where the net
+# has branched off the setup-critical path.
+set guard_file [file join [file dirname $::env(REPAIR_OUT)] 4_2_setup_critical.txt]
+set guard [expr { [info exists ::env(REPAIR_SETUP_GUARD)] ? $::env(REPAIR_SETUP_GUARD) : 80 }]
+proc setup_critical_nets { guard } {
+  set nets [dict create]
+  set paths [find_timing_paths -path_delay max -slack_max $guard \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $paths {
+    # The pins run from the endpoint back to the launch clock's source; the
+    # data path ends at the launching register's clock pin.
+    foreach pin [[$path path] pins] {
+      if { [$pin is_top_level_port] } {
+        continue
+      }
+      if { [get_property $pin is_register_clock] || [get_property $pin is_clock] } {
+        break
+      }
+      set net [$pin net]
+      if { $net != "NULL" && $net != "" } {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  return [list [llength $paths] [dict keys $nets]]
+}
+set guarded {}
+if { $step eq "hold" && [file exists $guard_file] } {
+  set stream [open $guard_file]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set net [get_nets -quiet $name]
+    if { $net != "" } {
+      lappend guarded $net
+    }
+  }
+  close $stream
+  if { [llength $guarded] > 0 } {
+    set_dont_touch $guarded
+  }
+  utl::info FLW 957 "hold: [llength $guarded] setup-critical nets left alone"
+}
+
 if { $step eq "setup" } {
   # Bounded, because a repair against a skewed tree stalls: top-16's and
   # top-19's setup repairs made no progress in 1,200 moves. Buffers are not
@@ -89,8 +138,19 @@ if { $step eq "setup" } {
     utl::warn FLW 955 "$corner: the shift mode's hold repair stopped at its bound: $message"
   }
 }
+if { [llength $guarded] > 0 } {
+  unset_dont_touch $guarded
+}
 detailed_placement
 estimate_parasitics -placement
 repair_state after
+
+if { $step eq "setup" && $corner eq "slow" && $mode eq "func" } {
+  lassign [setup_critical_nets $guard] path_count names
+  set stream [open $guard_file w]
+  puts $stream [join $names "\n"]
+  close $stream
+  utl::info FLW 958 "setup: $path_count endpoints within $guard ps of failing, [llength $names] nets written to $guard_file"
+}
 
 write_db $::env(REPAIR_OUT)
