@@ -3,27 +3,65 @@ source [file join [file dirname [info script]] arrivals.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# LANES' DIVIDED CLOCK
-# The lanes' clk_div2 pins hung behind the divided clock's delay buffers (see
-# below), on one net across the die, and reached their registers about 1 ns
-# after the gate (run top-16), where the plan allows 710 ps. They get a gate of
-# their own beside the divider's, a copy with the same clock and enables, whose
-# output carries the same generated clock (clone_* matches its definition),
-# and which the padding below does not delay: the lanes' clk_div2 pins then
-# stand like their clk pins, at the root of the gates. It is made before the
-# constraints are read, so that its output carries clk_div2 at once.
+# LANE GATE PAIRS
+# Each lane's clk and clk_div2 pins are driven by a pair of gates of their
+# own beside the lane: a copy of the clk branch's gate (enable tied high) and
+# a copy of the divider's clk_div2 gate (the same enable and test enable),
+# both clocked from one net of the top's tree. The lane's own clk to clk_div2
+# crossings then see the two pins within the two gates' difference at every
+# corner. With one clk_div2 gate at the hub for all eight lanes, padded to
+# the lanes' clk pins on the mean (run top-28), flat timing put lane 7's
+# clk_div2 pin so far after its clk pin that the lane's hold_q to sym_o
+# crossing missed hold by 144.9 ps at SS, which the lane's timing view, and so
+# the top's sign-off, cannot show. The gates are made before the constraints
+# are read, so that the copies of the divider's gate carry clk_div2 at once
+# (its definition matches them); their clock pins hang on the clk branch's
+# root until the lane pins join the tree (below).
+set clk_gate [$block findInst u_clk.u_gate_clk.u_icg]
 set div2_gate [$block findInst u_clk.u_gate_div2.u_icg]
-set lane_gate [odb::dbInst_create $block [$div2_gate getMaster] clone_lanes_u_clk.u_gate_div2.u_icg]
-foreach mterm {CLK ENA SE} {
-  [$lane_gate findITerm $mterm] connect [[$div2_gate findITerm $mterm] getNet]
+set tie_master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R]
+set root_net [[$clk_gate findITerm GCLK] getNet]
+set ::lane_gates [dict create]
+foreach lane [$block getInsts] {
+  if { [[$lane getMaster] getName] != "deveron_lane" } {
+    continue
+  }
+  set lane_name [$lane getName]
+  foreach {pin gate} [list clk $clk_gate clk_div2 $div2_gate] {
+    set copy [odb::dbInst_create $block [$gate getMaster] clone_${lane_name}_[$gate getName]]
+    [$copy findITerm CLK] connect $root_net
+    [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
+    if { $pin == "clk" } {
+      set tie [odb::dbInst_create $block $tie_master clone_${lane_name}_[$gate getName]_tie]
+      set enable [odb::dbNet_create $block clone_${lane_name}_clk_enable]
+      [$tie findITerm H] connect $enable
+      [$copy findITerm ENA] connect $enable
+    } else {
+      [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+    }
+    set net [odb::dbNet_create $block ${lane_name}_${pin}]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    # Beside the lane's pin, outside the lane: the pins are on the edge that
+    # faces its channel or the spine.
+    set lane_box [$lane getBBox]
+    set pin_box [[$lane findITerm $pin] getBBox]
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$copy getMaster] getWidth] / 2 }]
+    if { [$pin_box yMin] - [$lane_box yMin] < [$lane_box yMax] - [$pin_box yMax] } {
+      set y [expr { [$lane_box yMin] - 3 * [[$copy getMaster] getHeight] }]
+    } else {
+      set y [expr { [$lane_box yMax] + 2 * [[$copy getMaster] getHeight] }]
+    }
+    foreach inst [concat [list $copy] [expr { $pin == "clk" ? [list $tie] : {} }]] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    dict set ::lane_gates $lane_name $pin [list $copy $net]
+  }
 }
-set ::lane_div2_net [odb::dbNet_create $block lanes_clk_div2]
-$::lane_div2_net setSigType CLOCK
-[$lane_gate findITerm GCLK] connect $::lane_div2_net
-$lane_gate setLocation {*}[$div2_gate getLocation]
-$lane_gate setPlacementStatus PLACED
 global_connect
-utl::info FLW 915 "the lanes' clk_div2 pins get the gate [$lane_gate getName]"
+detailed_placement
+utl::info FLW 915 "[dict size $::lane_gates] lanes get a gate pair each beside their clock pins"
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -347,8 +385,8 @@ foreach entry $::macro_clock_pins {
 # Each lane's clk pin joins the tree above the nearest register of the top,
 # at the net whose arrival at the slow corner comes closest to the top's
 # registers' mean less the lane's own latency, so that the lane's registers
-# and the top's stand together. The clk_div2 pins join their own gate's net
-# (above).
+# and the top's stand together. The lane's clk and clk_div2 pins hang there
+# behind their gate pair (above).
 set lane_latency {}
 set report [open [file join $::env(LANE_REPORTS) lane_6_final.rpt]]
 while { [gets $report line] >= 0 } {
@@ -394,64 +432,47 @@ proc tap_near { net target } {
   return $best
 }
 
+# The pair's gates delay the pins by about 50 ps at the slow corner, so the
+# pair hangs that much higher up the tree.
+set gate_delay 50.0
+set lanes_done {}
 foreach entry $::lane_clock_pins {
   lassign $entry name clock -
-  set pin [[$block findInst $name] findITerm $clock]
+  if { $name in $lanes_done } {
+    continue
+  }
+  lappend lanes_done $name
+  set lane [$block findInst $name]
+  set pin [$lane findITerm clk]
   set box [$pin getBBox]
-  lassign [nearest_register [dict get $registers $clock] \
+  lassign [nearest_register [dict get $registers clk] \
     [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]] best distance
-  set tap [expr { $clock == "clk_div2" ? $::lane_div2_net : [tap_near $best $lane_target] }]
-  $pin connect $tap
-  utl::info FLW 914 [format "%s/%s on %s, above the register net %s %.1f um away" \
-    $name $clock [$tap getName] [$best getName] [expr { double($distance) / $dbu }]]
+  set tap [tap_near $best [expr { $lane_target - $gate_delay }]]
+  foreach lane_pin {clk clk_div2} {
+    lassign [dict get $::lane_gates $name $lane_pin] copy net
+    set gate_clock [$copy findITerm CLK]
+    $gate_clock disconnect
+    $gate_clock connect $tap
+    [$lane findITerm $lane_pin] connect $net
+  }
+  utl::info FLW 914 [format "%s: gate pair on %s, above the register net %s %.1f um away" \
+    $name [$tap getName] [$best getName] [expr { double($distance) / $dbu }]]
 }
 utl::info FLW 916 [format "lane clk pins aimed at %.1f ps at the slow corner" $lane_target]
 
-# The lane pins reach back to the gates' own nets, which then span the die,
-# so their long wires get buffers.
+# The gate pairs' clock inputs reach back up the tree, and their enables and
+# test enables come from the clock unit across the die: the long wires get
+# buffers.
 estimate_parasitics -placement
 repair_clock_nets
+repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 
-# The lanes' clk_div2 pins stood about 100 ps ahead of their clk pins (run
-# top-24: 235 against 336 ps at the slow corner), which the lane's own clk to
-# clk_div2 crossings take as skew. Their gate gets delay buffers on its
-# clock input until the two means are within a step.
-proc lane_pin_mean { clock } {
-  set times {}
-  foreach pin [get_pins u_lane*/$clock] {
-    set time [slow_arrival $pin]
-    if { $time == "" } {
-      utl::warn FLW 927 "[get_full_name $pin] has no clock arrival"
-      continue
-    }
-    lappend times $time
-  }
-  if { ![llength $times] } {
-    return ""
-  }
-  return [slow_mean $times]
-}
-# The arrivals are read from the timing graph, which a slack query brings up
-# to date after the placement's parasitics.
-foreach name [sta::scenes] {
-  sta::worst_slack_scene [sta::find_scene $name] max
-}
-set lane_clk_mean [lane_pin_mean clk]
-set lane_div2_mean [lane_pin_mean clk_div2]
-if { $lane_clk_mean == "" || $lane_div2_mean == "" } {
-  utl::error FLW 928 "the lanes' clock pins have no arrival"
-}
-set count [expr { int(($lane_clk_mean - $lane_div2_mean) / $step + 0.5) }]
-for { set k 0 } { $k < $count } { incr k } {
-  insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins clone_lanes_u_clk.u_gate_div2.u_icg/CLK] \
-    -buffer_name clock_lane_div2 -net_name clock_lane_div2_net
-}
-estimate_parasitics -placement
-utl::info FLW 926 [format "lanes' clk_div2 gate: %d delay buffers, pins at %.1f ps against their clk pins' %.1f ps" \
-  $count $lane_div2_mean $lane_clk_mean]
-
+# The gate pairs are judged in the repair's sessions, one corner at a time
+# (repair.tcl): with both corners loaded here, clk_div2 reads the slow
+# corner's latency up to its gates at the fast corner too, and a mix of the
+# two at the slow one.
 top_arrivals 4_tree
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 

@@ -8,10 +8,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # Rails on M1 and M2 in the top's rows, straps on M7 to M9 over the whole block.
 # The chip grid feeds the M9 straps.
+#
+# The M7 pitch puts a strap pair just inside the notch's east edge (104.33
+# um), where the spine's and the lower channel's rails end: at a pitch of
+# 10.8 um the nearest VDD strap stood 6.5 um from the rails' ends, and two
+# clock buffers there read 3.67% of static drop in run top-28's sign-off,
+# against 2.5%. At 10.272 um the eleventh pair stands at 104.45 um (VSS) and
+# 105.54 um (VDD), and the first stays at the die's west edge.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.272 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 

@@ -57,6 +57,35 @@ proc repair_state { when } {
 }
 repair_state before
 
+# LANE GATE PAIRS
+# Each lane's clk_div2 pin against its clk pin, behind the lane's gate pair
+# (clock.tcl), at this session's corner. On top-28's placement with the
+# pairs (trial top-31) they stood 2 to 9 ps apart, clk_div2 the earlier, at
+# SS and at FF.
+if { $mode eq "func" } {
+  if { [info commands ::clock_arrival::at_vertex] == "" } {
+    source /opt/signoff/sdc.tcl
+  }
+  sta::worst_slack_cmd max
+  set pair_worst 0.0
+  foreach lane_pin [get_pins u_lane*/clk] {
+    set lane [file dirname [get_full_name $lane_pin]]
+    set times {}
+    foreach pin [list $lane_pin [get_pins $lane/clk_div2]] {
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+        dict for {name time} $corners {
+          lappend times [sta::time_sta_ui $time]
+        }
+      }
+    }
+    if { [llength $times] != 2 } {
+      utl::error FLW 928 "$lane: its clock pins have [llength $times] arrivals, not one each"
+    }
+    set pair_worst [expr { max($pair_worst, abs([lindex $times 1] - [lindex $times 0])) }]
+  }
+  utl::info FLW 929 [format "%s: each lane's clk_div2 pin within %.1f ps of its clk pin" $corner $pair_worst]
+}
+
 # SETUP-CRITICAL NETS
 # A hold session reads one corner, so at FF it does not see what a delay cell
 # costs at SS. In run top-28 the last hold session put a delay cell of 111 ps
