@@ -83,7 +83,7 @@ proc unit_group { group patterns } {
 }
 
 set ::claims [dict create]
-set order {hub pilot comp north column0 column2 coef_b1 coef_b2}
+set order {hub pilot comp north column0 column2}
 # The detector's arm and status registers, its tick and the requested index
 # go to the hub, with the phase controller's. The arm decision reads the
 # request in the north strip and the symbol index in the hub, and its gates,
@@ -122,14 +122,14 @@ foreach name $pilot_outputs {
   }
 }
 fan_in pilot $pilot_seeds
-unit_group column0 {u_bcast0/* u_coef2/word* u_coef2/part* u_coef5/word* u_coef5/part*}
+unit_group column0 {u_bcast0/* u_coef2/word* u_coef2/part*}
 unit_group column2 {u_bcast2/*}
-# Row B's coefficient banks stand in the upper channel under their tiles, as
-# the plan has it; B0's joins column 0's box. Left to the placer they stood
-# in the north strip, 34 to 41 um2 of write registers in each 10 um bin,
-# beside the detector's 45 to 55 (trial top-31, after global placement).
-unit_group coef_b1 {u_coef6/word* u_coef6/part*}
-unit_group coef_b2 {u_coef7/word* u_coef7/part*}
+# Row B's coefficient banks are left to the placer, which puts their write
+# registers in the north strip beside their macros' pins. The plan puts them
+# in the upper channel; with boxes there (run top-33) the channel's global
+# route overflowed where column 0's window runs west along it, 1,605 in the
+# channel and 3,223 over lane B1 from the window's nets, against 498 and 874
+# in top-28.
 unit_group comp {u_comp/*}
 unit_group hub {u_smp.* u_hist.* u_phase.* u_clk.* u_set.* u_bcast1/*}
 
@@ -148,7 +148,7 @@ dict for {name groups} $::claims {
 }
 utl::info FLW 904 "$shared gates reached by two groups go to the first of $order"
 
-set area [dict create hub 0.0 pilot 0.0 comp 0.0 north 0.0 column0 0.0 column2 0.0 coef_b1 0.0 coef_b2 0.0]
+set area [dict create hub 0.0 pilot 0.0 comp 0.0 north 0.0 column0 0.0 column2 0.0]
 dict for {name group} $::owner {
   set master [[$block findInst $name] getMaster]
   dict set area $group [expr { [dict get $area $group] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
@@ -219,9 +219,7 @@ array set boxes [list \
   pilot [list $hub_x1 $spine_bottom $pilot_x1 $spine_top] \
   comp  [list [expr { $die_w - [box_width [dict get $area comp] $spine_h] }] $spine_bottom $die_w $spine_top] \
   north [list $north_x0 $north_bottom [expr { min($die_w, $north_x0 + $north_w) }] $north_top] \
-  column0 [list 0 $column0_bottom $tile_w $column0_top] \
-  coef_b1 [list $pitch $column0_bottom [expr { $pitch + $tile_w }] $column0_top] \
-  coef_b2 [list [expr { 2 * $pitch }] $column0_bottom $die_w $column0_top]]
+  column0 [list 0 $column0_bottom $tile_w $column0_top]]
 set column2_x1 [expr { min([$lane1_box xMax], [lindex $boxes(comp) 0]) }]
 set boxes(column2) [list $column2_x0 $spine_bottom $column2_x1 $spine_top]
 if { [box_width [dict get $area column2] $spine_h] > $column2_x1 - $column2_x0 } {
