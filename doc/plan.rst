@@ -147,6 +147,13 @@ each lane pin with the target less the lane's own delay. The macro clock pins
 are balanced with the lane pins of their tile, because the coefficient read
 launches in the macro and captures in the lane.
 
+Each lane's ``clk`` and ``clk_div2`` pins are driven by a pair of gates
+beside the lane: a copy of the ``clk`` branch's always-enabled gate and a
+copy of the ``clk_div2`` gate, with the same enable and test enable, both
+clocked from one net of the tree. The lane's own ``clk`` to ``clk_div2``
+crossings, which the lane's timing view cannot show to the top, then see
+the two pins within the two gates' difference at every corner.
+
 ===============================================================  ==============
 quantity                                                         target
 ===============================================================  ==============
@@ -430,8 +437,10 @@ y (um)             columns 1 and 2              column 0
   window pins. The compactor sits at the east end. ``timing_det`` and
   ``ring_node`` sit in the north strip under their pins.
 * The cells of each ``coef_bank`` are placed next to its tile, in the spine
-  for row S, the lower channel for A1 and A2, and the upper channel for A0 and
-  row B.
+  for row S, the lower channel for A1 and A2, the upper channel for A0, and
+  the north strip for row B, beside the ends of its macros' pin edges. In
+  the upper channel, where column 0's window runs west, row B's banks
+  overflowed the channel (run top-33).
 
 Pins
 ~~~~
