@@ -97,9 +97,11 @@ this table; one marked "planned" does not exist yet, and one marked
        ``runs/top-19.rst``. The channels pass: column 0's upper channel
        carries 390 nets on 736 tracks, and no band is over 55% used (run
        top-19), and no band is over 68% used in run top-24
-       (``runs/top-24.rst``). The route fails: run top-28 left 7,303
-       overflow (``runs/top-28.rst``), most of it lane A0's bank in the
-       notch, nets over the lanes of column 1 and M6 in the channels. In
+       (``runs/top-24.rst``). The route fails: run top-34 left 5,571
+       overflow (``runs/top-34.rst``; top-28: 7,303), most of it lane A0's
+       bank in the notch, nets over the lanes of column 1 and M6 in the
+       channels; boxes for row B's banks in the upper channel raised it to
+       11,440 (run top-33) and were taken out again. In
        top-24 (21,563) column 0's window climbed from the spine over one
        16.7 um macro column; it now runs through column 1's upper channel
        (top-22: 50,830, most of it over lane 5 under the pilot buffer, which
@@ -120,7 +122,8 @@ this table; one marked "planned" does not exist yet, and one marked
        boundary. The lane passes sign-off and flat timing alone (run lane-9).
        The placed top meets the plan's -44 ps with no endpoint failing
        (runs top-24 and top-28, worst +1.1 ps at SS; top-22: -119.6 ps).
-       The routed top misses it: -284.1 ps at SS in top-28's sign-off.
+       The routed top misses it: -227.0 ps at SS in top-34's sign-off
+       (top-28: -284.1 ps).
    * - 8
      - In shift a test mux went around the divider flop, so flops on the
        divided clocks saw their edge about 88 ps sooner than in function.
@@ -134,14 +137,17 @@ this table; one marked "planned" does not exist yet, and one marked
        pairs in both modes, and ``signoff`` slack for shift-mode hold at FF.
        The lane passes both (run lane-9). The routed top of run top-19
        missed the insertion and skew targets in flat timing (lane ``clk``
-       flops up to 1,034 ps, skew within ``clk`` 672 ps). Run top-28's flat
+       flops up to 1,034 ps, skew within ``clk`` 672 ps). Run top-34's flat
        timing, with every driver annotated, still misses: lane ``clk`` flops
-       up to 897.4 ps at SS, skew within ``clk`` 328.3 ps and up to 345.5 ps
-       at crossing pairs; ``clk_div4`` passes within its domain (82.7 ps)
-       (top-24: 883.9, 281.9 and 202.1 ps). The top's sign-off misses hold in
-       shift by 56.0 ps at FF on the ring node's chain into the settings'
-       chain (run top-28; top-24: 86.0 ps at SS), after the flow's hold
-       repair took the shift mode into its own sessions.
+       up to 899.3 ps at SS, skew within ``clk`` 281.7 ps and up to 258.3 ps
+       at crossing pairs; ``clk_div4`` (98.2 ps) and ``ring_clk`` (65.6 ps)
+       pass within their domains (top-28: 897.4, 328.3 and 345.5 ps). Each
+       lane's ``clk`` and ``clk_div2`` pins now come from a gate pair beside
+       the lane, and the lanes' own ``clk`` to ``clk_div2`` crossings read
+       +1.2 ps of hold at SS (top-28: -144.9 ps in lane 7). The top's
+       sign-off misses hold in shift by 86.7 ps at FF, on the compactor's
+       drop count into its ``clk_div4`` outputs (run top-34; top-28:
+       56.0 ps on the ring node's chain).
    * - 9
      - The top's grid used only M7 to M9, and each macro's 7.1 mA per rail
        enters through its M4 stripes. Using the platform's via resistances,
@@ -152,10 +158,11 @@ this table; one marked "planned" does not exist yet, and one marked
        drop, 0.5% goes to the lane and 2.5% to the top.
      - ``signoff`` ir on both levels, with the supply sources named. The
        lane passes (run lane-9). The top's grid check passes. Its ir check
-       passed in run top-24 (1.21% on VDD, 1.11% on VSS against 2.5%) and
-       fails in top-28: 3.67% on VDD, 25.7 mV at two ``clk_g`` tree buffers
-       at the lower channel's west end, where its rows end at the notch;
-       VSS 1.74%. Both are estimates, since the macros' power is only what
+       passed in run top-24 (1.21% on VDD, 1.11% on VSS against 2.5%),
+       failed in top-28 (3.67% on VDD at two ``clk_g`` tree buffers where
+       the lower channel's rails ended 6.5 um from the nearest VDD strap at
+       the notch) and passes in top-34 (1.22% on VDD, 1.46% on VSS), with
+       a strap pair just inside the notch's edge. Both are estimates, since the macros' power is only what
        their Liberty states. In run top-19 the ir check
        could not run, because the power workload with ``ring_clk`` at the
        function mode's 10 ns stopped on the bench's watchdog.

@@ -284,6 +284,33 @@ top-13 to top-16 built its clock tree on top-11's placement:
      -
      - one site of padding on each side of every cell: the global
        placement diverged (GPL-0305) (``top-28.rst``)
+   * - top-31
+     - 3_3 on top-28's synthesis, and the tree stage and two repair
+       sessions on top-28's databases, trials in the work tree
+     - -98.3 after the guarded repair (top-28's databases)
+     -
+     - the north strip spread, the hold guard and the lanes' gate pairs
+       (``top-31.rst``)
+   * - top-32
+     - 3_3, make signoff in a clean clone, stopped in its placement
+     -
+     -
+     - first start of top-33 before the gate pairs and the grid's pitch
+       (``top-33.rst``)
+   * - top-33
+     - make signoff in a clean clone, stopped after five detailed-route
+       passes (17,047 violations)
+     - -2.9 after the tree's repair
+     -
+     - row B's banks in the upper channel: 11,440 overflow (``top-33.rst``)
+   * - top-34
+     - trial to the global route at three threads, then make signoff in
+       the clean clone from that route: GDS, views and sign-off (route
+       stopped after seven passes, 7,612 violations)
+     - -57.3 after the tree's repair, -227.0 at sign-off
+     - 649 at sign-off
+     - row B's banks left to the placer: 5,571 overflow; ir passes; the
+       grid's V6 markers gone (``top-34.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -299,5 +326,8 @@ write bus and the arm decision's inputs), ``top-22.rst`` (make signoff from
 a clean clone), ``top-24.rst`` (the pilot buffer in the spine, sign-off on
 a netlist that every check reads, and the trials top-25 to top-27),
 ``top-28.rst`` (the repair one corner at a time, and the trial top-29),
+``top-31.rst`` (the trials for the north strip, the hold repair's guard and
+the lanes' gate pairs), ``top-33.rst`` (row B's banks in the upper
+channel), ``top-34.rst`` (the routed and signed-off top of this round),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
