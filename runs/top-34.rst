@@ -208,7 +208,10 @@ four-state reset simulation, and the top's floorplan and scan check on the
 routed top (``check_top: all targets met``, SLVT 13.1% of 48,420 cells).
 The hand-run top scan shift ran at the same time as ``make signoff``'s own
 in the same folder and stopped (``FAIL scan_shift: the simulation ended
-with status 0``); the result of ``make signoff``'s run follows.
+with status 0``); ``make signoff``'s own run of it then passed: all 41
+chains shift their length on the final netlist (1,291 cycles, 27,995 scan
+flops with the lanes'), and a top with one chain's enable damaged fails
+(``FAIL scan_shift: 1 of 41 chains wrong``).
 
 Flat timing of both levels' final netlists and SPEFs, function mode::
 
