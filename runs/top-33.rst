@@ -80,8 +80,12 @@ Setup at SS ends at -2.9 ps, against -98.3 ps in top-28. The first setup
 session wrote 1,041 nets of 341 endpoints within 80 ps of failing, the
 second 1,024 nets of 336 endpoints, and the hold sessions left them alone.
 Hold ends short: -38.8 ps at SS and -1.7 ps at FF, where top-28's ended at
-+10.0 ps; the function's hold repair at FF stopped at its bound of 5%
-(2,306 buffers, then 969 on the scan inputs, ``RSZ-0060``).
++10.0 ps. At SS one endpoint misses (a probe on ``4_2_6_setup_func_slow.odb``
+with SS alone): the scan input of ``u_hist.newer[16]``, launched by the
+clock unit's ``reset_q``, its clock 176 ps after the launch's. Whether the
+guard kept the repair off that net was not traced. The function's hold
+repair at FF stopped at its bound of 5% (2,306 buffers, then 969 on the
+scan inputs, ``RSZ-0060``).
 
 Global route
 ------------
