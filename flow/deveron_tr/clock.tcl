@@ -367,18 +367,90 @@ proc nearest_register { registers x y } {
   return $best
 }
 
+# The net on the way from a leaf up the tree whose arrival at the slow corner
+# comes closest to the target, not above a clock gate.
+proc tap_near { net target } {
+  set best $net
+  set best_error ""
+  while { 1 } {
+    set driver [driver_of $net]
+    if { $driver == "" } {
+      break
+    }
+    set arrival [slow_arrival [get_pins [$driver getName]/[[[$net getFirstOutput] getMTerm] getName]]]
+    if { $arrival == "" } {
+      break
+    }
+    set error [expr { abs($arrival - $target) }]
+    if { $best_error == "" || $error < $best_error } {
+      set best $net
+      set best_error $error
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] || $arrival < $target } {
+      break
+    }
+    set net [[clock_input $driver] getNet]
+  }
+  return $best
+}
+
 # MACRO CLOCK PINS
-# Each macro's clock pin joins the leaf net of the nearest register that
-# only the clk branch's gate feeds.
+# Each macro's clock pin hangs above the leaf net of the nearest register
+# that only the clk branch's gate feeds, at the net whose arrival at the slow
+# corner comes closest to 40 ps before the earliest of the registers that
+# drive its write data. Hung on that leaf net itself, the macros stood 136 ps
+# after their write registers at FF (trial top-35, u_coef4's bank A), and
+# their 50 ps of hold on every data pin made 1,990 of the 2,870 hold misses
+# at FF after the tree, which the repair met with about 2,300 buffers in the
+# channels beside the macros.
+proc register_behind { iterm } {
+  set net [$iterm getNet]
+  for { set level 0 } { $level < 4 && $net != "NULL" } { incr level } {
+    set inst [driver_of $net]
+    if { $inst == "" } {
+      return ""
+    }
+    if { [$inst findITerm CLK] != "NULL" } {
+      return $inst
+    }
+    set input [clock_input $inst]
+    if { $input == "" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set register_arrival [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  dict set register_arrival [[[sta::sta_to_db_pin $pin] getInst] getName] \
+    [sta::time_sta_ui [dict get $corners slow]]
+}
+
+set macro_lead 40.0
 foreach entry $::macro_clock_pins {
   lassign $entry name -
-  set pin [[$block findInst $name] findITerm clk]
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
   set box [$pin getBBox]
   lassign [nearest_register [dict get $registers clk] \
     [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]] best distance
-  $pin connect $best
-  utl::info FLW 911 [format "%s clock from %s, %.1f um from its nearest register" $name \
-    [$best getName] [expr { double($distance) / $dbu }]]
+  set writes {}
+  for { set bit 0 } { $bit < 128 } { incr bit 9 } {
+    set register [register_behind [$inst findITerm wd_in\[$bit\]]]
+    if { $register != "" && [dict exists $register_arrival [$register getName]] } {
+      lappend writes [dict get $register_arrival [$register getName]]
+    }
+  }
+  if { [llength $writes] == 0 } {
+    utl::error FLW 945 "$name: no register found behind its write data"
+  }
+  set target [expr { [tcl::mathfunc::min {*}$writes] - $macro_lead }]
+  set tap [tap_near $best $target]
+  $pin connect $tap
+  utl::info FLW 911 [format "%s clock from %s, above the register net %s %.1f um away, aimed at %.1f ps" \
+    $name [$tap getName] [$best getName] [expr { double($distance) / $dbu }] $target]
 }
 
 # LANE CLOCK PINS
@@ -407,30 +479,6 @@ dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
 }
 set lane_target [expr { [slow_mean $times] - [dict get $lane_latency clk] }]
 
-proc tap_near { net target } {
-  set best $net
-  set best_error ""
-  while { 1 } {
-    set driver [driver_of $net]
-    if { $driver == "" } {
-      break
-    }
-    set arrival [slow_arrival [get_pins [$driver getName]/[[[$net getFirstOutput] getMTerm] getName]]]
-    if { $arrival == "" } {
-      break
-    }
-    set error [expr { abs($arrival - $target) }]
-    if { $best_error == "" || $error < $best_error } {
-      set best $net
-      set best_error $error
-    }
-    if { [string match ICG* [[$driver getMaster] getName]] || $arrival < $target } {
-      break
-    }
-    set net [[clock_input $driver] getNet]
-  }
-  return $best
-}
 
 # The pair's gates delay the pins by about 50 ps at the slow corner, so the
 # pair hangs that much higher up the tree.

@@ -130,6 +130,9 @@ export TOP_REGION_OVERFLOW = 0.05
 export GPL_KEEP_OVERFLOW = 0
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placed.tcl
+# Of column 0's 384 window bits, this many climb to the north strip and reach
+# the bank from there; the rest turn into the upper channel (placed.tcl).
+export COLUMN0_WINDOW_NORTH = 160
 
 # The routability mode's estimate counts horizontal demand over the lanes,
 # where the top has only M7, which runs north and south. It read half the die
@@ -168,6 +171,11 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
 # and the router's passes are bounded.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute_post.tcl
+# The platform takes a quarter of every layer's tracks off the router's
+# count. Here M2 loses more, since the cells' pins are reached from it, and
+# M4 to M7, which the cells do not use, lose less (groute.tcl). On trial
+# top-36's tree the overflow fell from 4,543 to 3,156.
+export TOP_GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 # Timing is repaired after the tree (clock.tcl); the route's own repair
 # passes are left out to bound its time.
 export SKIP_INCREMENTAL_REPAIR = 1
@@ -177,11 +185,13 @@ export SKIP_ANTENNA_REPAIR = 1
 # On top-19 the overflow was lowest after 10 passes (22,763 in the report's
 # sum; 26,994 after 15), and later passes took up to 5 minutes each.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The detailed router stops after its seventh pass, to bound the top's route
-# time. On top-19 the first pass took 20 minutes and left 73,954 violations;
-# top-22's two passes left 279,189 on a global route with 50,830 overflow.
+# The detailed router stops after its tenth pass, to bound the top's route
+# time (seven passes up to run top-34, which took 73 minutes at twelve
+# threads and ended at 7,612 violations, still falling). On top-19 the
+# first pass took 20 minutes and left 73,954 violations; top-22's two
+# passes left 279,189 on a global route with 50,830 overflow.
 # On the trial top-27 (7,044 overflow, twelve threads) the first three passes
 # took 25, 26 and 14 minutes and left 52,221, 25,025 and 20,962. Later passes
 # repair only the areas that still fail. What is left stands in the
 # sign-off's routing check.
-export DETAILED_ROUTE_END_ITERATION = 6
+export DETAILED_ROUTE_END_ITERATION = 9

@@ -67,6 +67,16 @@ proc top_lane_routing_view { } {
 }
 top_lane_routing_view
 
+# LAYER ADJUSTMENTS
+# TOP_GRT_LAYER_ADJUSTMENTS, when set, replaces the platform's 0.25 on each
+# layer that it names (pairs of layer and adjustment).
+if { [info exists ::env(TOP_GRT_LAYER_ADJUSTMENTS)] && $::env(TOP_GRT_LAYER_ADJUSTMENTS) != "" } {
+  foreach { layer adjustment } $::env(TOP_GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  utl::info FLW 943 "layer adjustments $::env(TOP_GRT_LAYER_ADJUSTMENTS)"
+}
+
 # CLOCK NET RULES
 # With overflow left, the router drops the tree's double-spacing rule from
 # about ten clock nets at a time and routes everything again: top-16 ran six

@@ -44,17 +44,39 @@ top_scan_stitch {32 33 34 35 36 37 38 39} 40 ring_clk_g scan_in scan_out $::env(
 # placed top without its tree) the overflow fell from 13,546 to 4,323, in
 # the notch from 6,974 to 1,425, for 0.6% more wire.
 estimate_parasitics -placement
-set waypoint [list [um [expr { 2 * $pitch - $column_gap / 2 }]] [um [expr { $row_y(B) - $channel / 2 }]]]
+# COLUMN0_WINDOW_NORTH bits of the window (spread evenly over its indices)
+# take their buffer in the north strip at the same column gap instead, so
+# that they run west along the strip and drop to the bank over lane B0 on
+# M7. With all 384 in the upper channel, the channel carried 528 nets where
+# column 1 begins (trial top-35), more than its tracks, and the router took
+# the rest over lanes A1 and B1; with 160 in the north strip (trial top-36)
+# the route's overflow fell from 6,387 to 4,543.
+set window_x [um [expr { 2 * $pitch - $column_gap / 2 }]]
+set window_north 0
+if { [info exists ::env(COLUMN0_WINDOW_NORTH)] } {
+  set window_north $::env(COLUMN0_WINDOW_NORTH)
+}
+set waypoint [list $window_x [um [expr { $row_y(B) - $channel / 2 }]]]
+set north_waypoint [list $window_x [um [expr { $row_y(B) + $band + $north / 2 }]]]
 set waypoints 0
+set north_count 0
 foreach pin [get_pins -quiet {u_bcast0/window_o*/D}] {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location $waypoint \
+  if { ![regexp {window_o\\?\[(\d+)} [get_full_name $pin] -> bit] } {
+    utl::error FLW 944 "no window bit in [get_full_name $pin]"
+  }
+  set location $waypoint
+  if { ($bit + 1) * $window_north / 384 > $bit * $window_north / 384 } {
+    set location $north_waypoint
+    incr north_count
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location $location \
     -buffer_name column0_window -net_name column0_window_net
   incr waypoints
 }
-if { $waypoints != 384 } {
-  utl::error FLW 941 "column 0's bank has $waypoints window inputs, expected 384"
+if { $waypoints != 384 || $north_count != $window_north } {
+  utl::error FLW 941 "column 0's bank has $waypoints window inputs ($north_count north), expected 384 ($window_north)"
 }
-utl::info FLW 942 "column 0's window: $waypoints buffers at $waypoint um"
+utl::info FLW 942 "column 0's window: [expr { $waypoints - $north_count }] buffers at $waypoint um, $north_count at $north_waypoint um"
 
 # REPAIR
 # The ports are buffered after placement, and the parasitics are estimated

@@ -56,6 +56,9 @@ proc unit_group { group patterns } {
   upvar block block
   set seeds {}
   foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
     set name [$inst getName]
     foreach pattern $patterns {
       if { [string match $pattern $name] && [claim $group $inst] } {
@@ -122,7 +125,14 @@ foreach name $pilot_outputs {
   }
 }
 fan_in pilot $pilot_seeds
-unit_group column0 {u_bcast0/* u_coef2/word* u_coef2/part*}
+# Every standard cell of lane A0's bank goes with it, the gates after its
+# write registers too: the inverters that drive the macros' data pins were
+# left where the placement of the whole die had put them, and the
+# legalization moved them out of the notch into the lower channel's west end
+# (run top-34: 250 of the bank's cells there, 840 cells of three banks in
+# 200 um2), whence their nets crossed the notch's blockage to the macros'
+# pins (719 of the notch's 1,045 overflow).
+unit_group column0 {u_bcast0/* u_coef2/*}
 unit_group column2 {u_bcast2/*}
 # Row B's coefficient banks are left to the placer, which puts their write
 # registers in the north strip beside their macros' pins. The plan puts them
