@@ -97,11 +97,16 @@ this table; one marked "planned" does not exist yet, and one marked
        ``runs/top-19.rst``. The channels pass: column 0's upper channel
        carries 390 nets on 736 tracks, and no band is over 55% used (run
        top-19), and no band is over 68% used in run top-24
-       (``runs/top-24.rst``). The route fails: run top-34 left 5,571
-       overflow (``runs/top-34.rst``; top-28: 7,303), most of it lane A0's
-       bank in the notch, nets over the lanes of column 1 and M6 in the
-       channels; boxes for row B's banks in the upper channel raised it to
-       11,440 (run top-33) and were taken out again. In
+       (``runs/top-24.rst``). The route fails: run top-36 left 3,156
+       overflow, counted with the layer adjustments of commit aea55d0
+       (4,543 on the same tree with the platform's; ``runs/top-36.rst``;
+       top-34: 5,571, top-28: 7,303), most of it along the east edges of
+       lanes A0 and B0, the upper channel and lane S2; lane A0's bank no
+       longer crosses the notch, and 160 of column 0's window bits run
+       through the north strip, where the detailed route then left 2,387
+       of its 8,218 violations. Boxes for row B's banks in the upper
+       channel raised the overflow to 11,440 (run top-33) and were taken
+       out again. In
        top-24 (21,563) column 0's window climbed from the spine over one
        16.7 um macro column; it now runs through column 1's upper channel
        (top-22: 50,830, most of it over lane 5 under the pilot buffer, which

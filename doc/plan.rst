@@ -143,9 +143,11 @@ Trees
 There is one clock root at the hub. Both ``clk`` and ``clk_div2`` reach each
 lane at its pins. The internal insertion delay of the lane is part of its
 Liberty view, and the top's tree is built to match it, so the top aims at
-each lane pin with the target less the lane's own delay. The macro clock pins
-are balanced with the lane pins of their tile, because the coefficient read
-launches in the macro and captures in the lane.
+each lane pin with the target less the lane's own delay. Each macro's clock
+pin hangs on the register tree where it arrives a little before the
+registers that write the macro, 40 ps at SS, because every data pin of the
+macro asks 50 ps of hold; the coefficient read, which launches in the macro
+and captures in the lane, gains by the earlier launch.
 
 Each lane's ``clk`` and ``clk_div2`` pins are driven by a pair of gates
 beside the lane: a copy of the ``clk`` branch's always-enabled gate and a
@@ -440,7 +442,10 @@ y (um)             columns 1 and 2              column 0
   for row S, the lower channel for A1 and A2, the upper channel for A0, and
   the north strip for row B, beside the ends of its macros' pin edges. In
   the upper channel, where column 0's window runs west, row B's banks
-  overflowed the channel (run top-33).
+  overflowed the channel (run top-33). A0's bank stands there whole, the
+  inverters that drive its macros' data pins too: the only rows near those
+  pins' ends are the lower channel's west end, across the notch (run
+  top-36).
 
 Pins
 ~~~~
@@ -480,9 +485,15 @@ Over a lane the top may use M7 alone, and M7 is vertical.
   row S at that row's south edge and continues on M7 across S and A, to A's
   pins in the lower channel and B's pins in the upper one, without any
   east-west segment.
-* Column 0's window climbs from its bank at the hub on M5 and M7 over the
-  macros that separate columns 0 and 1. It turns into the upper channel at
-  the east ends of A0 and B0, beside their window pins.
+* Column 0's window climbs from the hub over the macros between columns 1
+  and 2, with a buffer for each bit at that gap. 224 of its bits turn west
+  into the upper channel there, and 160 climb on to the north strip, run
+  west along it and drop to column 0's bank over lane B0 on M7. Where
+  column 1 begins, the upper channel has about 520 tracks, and with the
+  whole window it carried 528 nets (trial top-35). Climbing beside the
+  notch, over the macros between columns 0 and 1, overflowed there and
+  over lane S1, where column 1's own window climbs (runs top-24 and
+  top-35).
 * The lane controls of each lane follow its window's route from the hub.
 * Outputs of columns 1 and 2 come down on M7 over the lanes into the spine and
   run east to the compactor. The outputs of column 0 and the feeds of the

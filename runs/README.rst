@@ -311,6 +311,24 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - 649 at sign-off
      - row B's banks left to the placer: 5,571 overflow; ir passes; the
        grid's V6 markers gone (``top-34.rst``)
+   * - top-35
+     - 5_1, trials in the work tree at six threads (a, b) and a global
+       route of 35a's tree (c)
+     - -47.2 after the tree's repair (a)
+     -
+     - lane A0's bank whole in its box: 6,387 overflow (a); the window at
+       the gap beside the notch: 12,388 (b); layer adjustments: 4,889 (c)
+       (``top-36.rst``)
+   * - top-36
+     - trials to the global route at six threads (a, b; c routes a's tree
+       again), then make signoff in the clean clone from 36c's route: GDS,
+       views and sign-off (route stopped after ten passes, 8,218
+       violations)
+     - -50.5 after the tree's repair (a), -238.9 at sign-off
+     - 317 at sign-off
+     - 160 window bits through the north strip: 4,543 (a), with layer
+       adjustments 3,156 (c); the window through the lower channel:
+       15,666 (b); macro clocks ahead of their writes (``top-36.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -328,6 +346,9 @@ a netlist that every check reads, and the trials top-25 to top-27),
 ``top-28.rst`` (the repair one corner at a time, and the trial top-29),
 ``top-31.rst`` (the trials for the north strip, the hold repair's guard and
 the lanes' gate pairs), ``top-33.rst`` (row B's banks in the upper
-channel), ``top-34.rst`` (the routed and signed-off top of this round),
+channel), ``top-34.rst`` (the routed and signed-off top of the previous
+round), ``top-36.rst`` (lane A0's bank, column 0's window through the north
+strip, the macros' clocks, the layer adjustments, and the routed and
+signed-off top of this round),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
