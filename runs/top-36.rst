@@ -277,3 +277,25 @@ Own checks
 check_top met every target (SLVT 12.9% of 49,117 cells) and failed the
 damaged top; the lane's checks and their fail tests, reset_x and the lane's
 scan shift passed as before.
+The top's scan shift passed through all 41 chains (27,995 scan flops with
+the lanes') and failed the damaged top. Flat timing (``make flat-timing``,
+both levels' final netlists and extracted parasitics) failed, as in
+top-34, on the clock targets, and its fail test failed the delayed lane as
+it must. At SS, function::
+
+  MISS insertion clk: 996.6 ps at the latest flop of the lanes, limit 600 ps
+  MISS insertion clk_div2: 969.8 ps at the latest flop of the lanes, limit 710 ps
+  MISS insertion clk_div4: 894.3 ps at the latest flop of the top, limit 710 ps
+  MISS skew within clk: 392.7 ps, limit 100 ps
+  MISS skew within ring_clk: 117.0 ps, limit 100 ps
+  MISS skew within clk_div2: 203.0 ps, limit 100 ps
+  MISS skew within clk_div4: 123.4 ps, limit 100 ps
+  MISS skew clk -> clk_div2: +365.0 ps from u_clk.u_rst_sync.stable$_DFF_PN0_ to u_lane2/sym_o[0]$_SDFF_PN0_, limit 100 ps
+
+Top-34 had 899.3 ps, 875.9 ps and 832.8 ps of insertion and 281.7 ps of
+skew within ``clk``, with ``ring_clk`` and ``clk_div4`` within their limits;
+the rise was not traced. Flat setup at SS from ``clk`` to ``clk`` is
+-404.9 ps, from the port ``scan_in[15]`` into a scan input in lane 3; the
+lanes' own ``clk`` to ``clk_div2`` hold reads +4.6 ps at SS and -15.3 ps
+at FF (lane 5's ``result_q`` into its ``sym_o`` scan input). The pair
+table is ``doc/clock_pairs.rst``.
