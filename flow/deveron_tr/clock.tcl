@@ -429,6 +429,7 @@ dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
 }
 
 set macro_lead 40.0
+set macro_targets [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry name -
   set inst [$block findInst $name]
@@ -447,10 +448,76 @@ foreach entry $::macro_clock_pins {
     utl::error FLW 945 "$name: no register found behind its write data"
   }
   set target [expr { [tcl::mathfunc::min {*}$writes] - $macro_lead }]
+  dict set macro_targets $name $target
   set tap [tap_near $best $target]
   $pin connect $tap
   utl::info FLW 911 [format "%s clock from %s, above the register net %s %.1f um away, aimed at %.1f ps" \
     $name [$tap getName] [$best getName] [expr { double($distance) / $dbu }] $target]
+}
+# A buffer of its own drives each pin from the nearest rows.
+estimate_parasitics -placement
+foreach entry $::macro_clock_pins {
+  lassign $entry name -
+  set box [[[$block findInst $name] findITerm clk] getBBox]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+    -location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]] \
+    -buffer_name macro_clock -net_name macro_clock_net
+}
+detailed_placement
+
+# The aim above is taken at the tap's driver, and the wire to the macro's
+# pin comes on top of it: lane A0's macros, 80 um from the nearest rows, were
+# still up to 131 ps late at FF (trial top-36a). While a macro's pin arrives
+# more than 10 ps after its aim, its buffer moves one net up the tree. A net
+# further up can stand further away, so a move that left the pin later is
+# taken back, and that macro stays. On top-36a's placement (trial top-37a)
+# the hold misses at FF after the tree fell from 1,847 to 673, and the hold
+# buffers at FF from 3,176 to 1,086.
+# The timing update comes before the arrivals are read.
+set last_move [dict create]
+set settled [dict create]
+for { set round 1 } { $round <= 8 } { incr round } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set moved 0
+  set undone 0
+  dict for {name target} $macro_targets {
+    set arrival [slow_arrival [get_pins $name/clk]]
+    set buffer_input [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+    set input [clock_input [$buffer_input getInst]]
+    if { [dict exists $last_move $name] } {
+      lassign [dict get $last_move $name] lower before
+      dict unset last_move $name
+      if { $arrival == "" || $arrival > $before } {
+        $input disconnect
+        $input connect $lower
+        dict set settled $name 1
+        incr undone
+        continue
+      }
+    }
+    if { $round == 8 || [dict exists $settled $name] || $arrival == "" || $arrival <= $target + 10.0 } {
+      continue
+    }
+    set tap [$input getNet]
+    set driver [driver_of $tap]
+    if { $driver == "" || [string match ICG* [[$driver getMaster] getName]] } {
+      continue
+    }
+    $input disconnect
+    $input connect [[clock_input $driver] getNet]
+    dict set last_move $name [list $tap $arrival]
+    incr moved
+  }
+  utl::info FLW 946 "round $round: $moved macro clock buffers moved up the tree, $undone moved back"
+  if { $moved == 0 && $undone == 0 } {
+    break
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+dict for {name target} $macro_targets {
+  utl::info FLW 947 [format "%s clock pin at %.1f ps at SS, aimed at %.1f ps" $name [slow_arrival [get_pins $name/clk]] $target]
 }
 
 # LANE CLOCK PINS

@@ -45,38 +45,56 @@ top_scan_stitch {32 33 34 35 36 37 38 39} 40 ring_clk_g scan_in scan_out $::env(
 # the notch from 6,974 to 1,425, for 0.6% more wire.
 estimate_parasitics -placement
 # COLUMN0_WINDOW_NORTH bits of the window (spread evenly over its indices)
-# take their buffer in the north strip at the same column gap instead, so
-# that they run west along the strip and drop to the bank over lane B0 on
-# M7. With all 384 in the upper channel, the channel carried 528 nets where
-# column 1 begins (trial top-35), more than its tracks, and the router took
-# the rest over lanes A1 and B1; with 160 in the north strip (trial top-36)
-# the route's overflow fell from 6,387 to 4,543.
+# take their buffer in the north strip instead, so that they run west along
+# the strip and drop to the bank over lane B0 on M7. With all 384 in the
+# upper channel, the channel carried 528 nets where column 1 begins (trial
+# top-35), more than its tracks, and the router took the rest over lanes A1
+# and B1; with 160 in the north strip (trial top-36) the route's overflow
+# fell from 6,387 to 4,543.
+# The north buffers stand in a row along the strip over lane B1, so that
+# their inputs climb over column 1 on M7. Gathered at the column gap (run
+# top-36), they stood beside B1's bank registers where the strip was already
+# 85% full, and the detailed route left 2,251 violations there. Each has one
+# more buffer in each channel below it, on the same vertical: without them
+# the design repair buffered the 300 um climb with its own cells, off the
+# vertical (trial top-38a). The jogs over lanes S1 and A1 that are left come
+# from the first leg, out of the spine (trial top-38c).
 set window_x [um [expr { 2 * $pitch - $column_gap / 2 }]]
 set window_north 0
 if { [info exists ::env(COLUMN0_WINDOW_NORTH)] } {
   set window_north $::env(COLUMN0_WINDOW_NORTH)
 }
-set waypoint [list $window_x [um [expr { $row_y(B) - $channel / 2 }]]]
-set north_waypoint [list $window_x [um [expr { $row_y(B) + $band + $north / 2 }]]]
+set upper_y [um [expr { $row_y(B) - $channel / 2 }]]
+set lower_y [um [expr { $row_y(A) - $channel / 2 }]]
+set north_y [um [expr { $row_y(B) + $band + $north / 2 }]]
+set waypoint [list $window_x $upper_y]
+set north_x0 [expr { $pitch + $ram_w + $gap + round(5.0 * $dbu) }]
+set north_x1 [expr { $pitch + $ram_w + $gap + $lane_w - round(10.0 * $dbu) }]
 set waypoints 0
 set north_count 0
 foreach pin [get_pins -quiet {u_bcast0/window_o*/D}] {
   if { ![regexp {window_o\\?\[(\d+)} [get_full_name $pin] -> bit] } {
     utl::error FLW 944 "no window bit in [get_full_name $pin]"
   }
-  set location $waypoint
-  if { ($bit + 1) * $window_north / 384 > $bit * $window_north / 384 } {
-    set location $north_waypoint
-    incr north_count
-  }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location $location \
-    -buffer_name column0_window -net_name column0_window_net
   incr waypoints
+  if { ($bit + 1) * $window_north / 384 <= $bit * $window_north / 384 } {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location $waypoint \
+      -buffer_name column0_window -net_name column0_window_net
+    continue
+  }
+  set step [expr { double($north_x1 - $north_x0) / $window_north }]
+  set x [um [expr { round($north_x0 + ($north_count + 0.5) * $step) }]]
+  foreach y [list $north_y $upper_y $lower_y] {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location [list $x $y] \
+      -buffer_name column0_window -net_name column0_window_net]
+    set pin [get_pins [get_full_name $buffer]/A]
+  }
+  incr north_count
 }
 if { $waypoints != 384 || $north_count != $window_north } {
   utl::error FLW 941 "column 0's bank has $waypoints window inputs ($north_count north), expected 384 ($window_north)"
 }
-utl::info FLW 942 "column 0's window: [expr { $waypoints - $north_count }] buffers at $waypoint um, $north_count at $north_waypoint um"
+utl::info FLW 942 "column 0's window: [expr { $waypoints - $north_count }] buffers at $waypoint um, $north_count from x [um $north_x0] to [um $north_x1] um at y $north_y um, each with one in each channel below"
 
 # REPAIR
 # The ports are buffered after placement, and the parasitics are estimated
