@@ -147,7 +147,10 @@ each lane pin with the target less the lane's own delay. Each macro's clock
 pin hangs on the register tree where it arrives a little before the
 registers that write the macro, 40 ps at SS, because every data pin of the
 macro asks 50 ps of hold; the coefficient read, which launches in the macro
-and captures in the lane, gains by the earlier launch.
+and captures in the lane, gains by the earlier launch. A buffer of its own
+drives each macro's clock pin from the nearest rows, since the pins stand
+up to 80 um from them, and moves up the tree while the pin still arrives
+late (run top-38).
 
 Each lane's ``clk`` and ``clk_div2`` pins are driven by a pair of gates
 beside the lane: a copy of the ``clk`` branch's always-enabled gate and a
@@ -485,10 +488,13 @@ Over a lane the top may use M7 alone, and M7 is vertical.
   row S at that row's south edge and continues on M7 across S and A, to A's
   pins in the lower channel and B's pins in the upper one, without any
   east-west segment.
-* Column 0's window climbs from the hub over the macros between columns 1
-  and 2, with a buffer for each bit at that gap. 224 of its bits turn west
-  into the upper channel there, and 160 climb on to the north strip, run
-  west along it and drop to column 0's bank over lane B0 on M7. Where
+* 224 of column 0's window bits climb from the hub over the macros
+  between columns 1 and 2, with a buffer for each bit at that gap, and
+  turn west into the upper channel there. The other 160 climb from the
+  spine straight up over lanes S1, A1 and B1, each through a buffer in the
+  lower channel, one in the upper channel and one in the north strip on
+  the same vertical (a row along the strip over B1), run west along the
+  strip and drop to column 0's bank over lane B0 on M7 (run top-38). Where
   column 1 begins, the upper channel has about 520 tracks, and with the
   whole window it carried 528 nets (trial top-35). Climbing beside the
   notch, over the macros between columns 0 and 1, overflowed there and

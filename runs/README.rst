@@ -329,6 +329,22 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - 160 window bits through the north strip: 4,543 (a), with layer
        adjustments 3,156 (c); the window through the lower channel:
        15,666 (b); macro clocks ahead of their writes (``top-36.rst``)
+   * - top-37
+     - 5_1, trial in the work tree at six threads on top-36a's synthesis
+       and floorplan
+     - -53.1 after the tree's repair
+     -
+     - a buffer at each macro's clock pin, moved up the tree while late:
+       hold misses at FF after the tree 1,847 to 673; 2,581 overflow
+       (``top-38.rst``)
+   * - top-38
+     - trials to the global route (a to d, ``top-38.rst``), then make
+       signoff in a clean clone on 9f851e7 from an empty build folder
+     - -57.6 after the tree's repair (the same in trial c)
+     -
+     - column 0's north window bits spread over lane B1, with a buffer in
+       each channel: 2,545 overflow (top-36: 3,156); hold at FF met after
+       the repair (+10.0); the lane's sign-off passes again
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -346,9 +362,11 @@ a netlist that every check reads, and the trials top-25 to top-27),
 ``top-28.rst`` (the repair one corner at a time, and the trial top-29),
 ``top-31.rst`` (the trials for the north strip, the hold repair's guard and
 the lanes' gate pairs), ``top-33.rst`` (row B's banks in the upper
-channel), ``top-34.rst`` (the routed and signed-off top of the previous
+channel), ``top-34.rst`` (the routed top and its sign-off run, of an earlier
 round), ``top-36.rst`` (lane A0's bank, column 0's window through the north
-strip, the macros' clocks, the layer adjustments, and the routed and
-signed-off top of this round),
+strip, the macros' clocks, the layer adjustments, and the routed top and its
+sign-off run, of the previous round), ``top-38.rst`` (the macros'
+clock buffers, column 0's north window over lane B1, the top rebuilt from
+the RTL),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
