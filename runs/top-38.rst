@@ -203,9 +203,18 @@ say.
 Detailed route
 --------------
 
-Run top-38's detailed route started at 14:11 at twelve threads and was
-still in its first pass when this record was written; its result and the
-top's sign-off are not in it.
+Run top-38's detailed route started at 14:11 at twelve threads. Its
+first five passes, against top-36's same passes::
+
+  pass    top-38    top-36
+  0       46,532    53,929
+  1       21,016    25,447
+  2       17,659    22,370
+  3       10,391    12,093
+  4        8,772    10,355
+
+It was still routing at 16:25, when this record was written; its end and
+the top's sign-off are not in it.
 
 A hold ECO on the routed top
 ----------------------------
