@@ -203,8 +203,8 @@ say.
 Detailed route
 --------------
 
-Run top-38's detailed route started at 14:11 at twelve threads. Its
-first five passes, against top-36's same passes::
+Run top-38's detailed route started at 14:11 at twelve threads and ended
+after ten passes at about 18:10, with 6,568 violations (top-36: 8,218)::
 
   pass    top-38    top-36
   0       46,532    53,929
@@ -212,9 +212,38 @@ first five passes, against top-36's same passes::
   2       17,659    22,370
   3       10,391    12,093
   4        8,772    10,355
+  5        8,070     9,791
+  6        7,501     9,279
+  7        7,209     8,844
+  8        6,900     8,539
+  9        6,568     8,218
 
-It was still routing at 16:25, when this record was written; its end and
-the top's sign-off are not in it.
+By area in the router's report (scratch count, not in the repository):
+lower channel 1,567, north strip 857 (top-36: 2,387), over lane A0 778,
+upper channel 647 (1,565), spine 553, the gaps beside the macros 524, over
+lanes S1 and A1 469 and 439; the notch 23.
+
+Sign-off (partial)
+------------------
+
+The top's sign-off was still running when this record was written (its
+mutant and drc checks had not ended); what it had printed:
+
+* setup at SS -297.7 ps (top-36: -238.9 ps), 536 endpoints, from
+  ``u_hist.newer[30]`` into ``u_bcast0/window_o[158]``, one of the 160
+  north window bits: the climb over three lanes through its three buffers
+  is now the worst path; -64.0 ps at TT;
+* hold at FF -101.4 ps on 100 endpoints (top-36: -57.2 ps on 422), from
+  ``u_coef1/word_a[63]`` into the scan input of ``u_coef0/word_a[65]``,
+  -72.3 ps at TT and -31.3 ps at SS;
+* lvs 102 shorts (top-36: 120), where the route did not converge;
+* the rtl check's random comparison again differs in cycle 0 at
+  ``u_lane7/bcast_i`` (4,096 differences), the fault of the check listed
+  in its pending row;
+* passed: lock, placement, size, design, grid, structure, crossings,
+  bench, macros, parasitics, corners, coverage, power, ir, equiv,
+  exceptions, constrained, sdc, gatesim; open: electrical, slack, lvs,
+  clocks, routing, rtl.
 
 A hold ECO on the routed top
 ----------------------------
