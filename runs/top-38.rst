@@ -231,8 +231,8 @@ mutant and drc checks had not ended); what it had printed:
 
 * setup at SS -297.7 ps (top-36: -238.9 ps), 536 endpoints, from
   ``u_hist.newer[30]`` into ``u_bcast0/window_o[158]``, one of the 160
-  north window bits: the climb over three lanes through its three buffers
-  is now the worst path; -64.0 ps at TT;
+  north window bits, whose new route climbs over three lanes through three
+  buffers (the path was not read further); -64.0 ps at TT;
 * hold at FF -101.4 ps on 100 endpoints (top-36: -57.2 ps on 422), from
   ``u_coef1/word_a[63]`` into the scan input of ``u_coef0/word_a[65]``,
   -72.3 ps at TT and -31.3 ps at SS;
