@@ -142,8 +142,16 @@ Trees
 
 There is one clock root at the hub. Both ``clk`` and ``clk_div2`` reach each
 lane at its pins. The internal insertion delay of the lane is part of its
-Liberty view, and the top's tree is built to match it, so the top aims at
-each lane pin with the target less the lane's own delay. Each macro's clock
+Liberty view (296.5 ps at SS on the mean), and the top aims at each lane pin
+with the target less the lane's own delay: the top registers' mean, capped
+so that the lane's registers stand at no more than 560 ps at SS at
+placement, 40 ps short of the limit, for the route. The register tree does
+not reach so early a point near the lanes (its root, at the middle of the
+die, stands near 260 ps at SS), so each lane's pins have a trunk of their own
+from the ``clk`` port: one strong buffer at the port, LVT buffers at most
+60 um apart along the spine and in each channel that the climb crosses, and
+delay buffers at the nearer lanes until all eight pins arrive together
+(252 to 278 ps at SS at placement, trial top-40a). Each macro's clock
 pin hangs on the register tree where it arrives a little before the
 registers that write the macro, 40 ps at SS, because every data pin of the
 macro asks 50 ps of hold; the coefficient read, which launches in the macro
@@ -155,7 +163,7 @@ late (run top-38).
 Each lane's ``clk`` and ``clk_div2`` pins are driven by a pair of gates
 beside the lane: a copy of the ``clk`` branch's always-enabled gate and a
 copy of the ``clk_div2`` gate, with the same enable and test enable, both
-clocked from one net of the tree. The lane's own ``clk`` to ``clk_div2``
+clocked from the end of the lane's trunk. The lane's own ``clk`` to ``clk_div2``
 crossings, which the lane's timing view cannot show to the top, then see
 the two pins within the two gates' difference at every corner.
 
@@ -490,16 +498,18 @@ Over a lane the top may use M7 alone, and M7 is vertical.
   east-west segment.
 * 224 of column 0's window bits climb from the hub over the macros
   between columns 1 and 2, with a buffer for each bit at that gap, and
-  turn west into the upper channel there. The other 160 climb from the
-  spine straight up over lanes S1, A1 and B1, each through a buffer in the
-  lower channel, one in the upper channel and one in the north strip on
-  the same vertical (a row along the strip over B1), run west along the
-  strip and drop to column 0's bank over lane B0 on M7 (run top-38). Where
-  column 1 begins, the upper channel has about 520 tracks, and with the
-  whole window it carried 528 nets (trial top-35). Climbing beside the
-  notch, over the macros between columns 0 and 1, overflowed there and
-  over lane S1, where column 1's own window climbs (runs top-24 and
-  top-35).
+  turn west into the upper channel there, to the eastern part of column
+  0's window pins. The other 160, those whose pins stand furthest west,
+  climb from the hub straight up over column 1's west macros, each through
+  a buffer in the lower channel, one in the upper channel and one in the
+  north strip on the same vertical, run west along the strip to a buffer
+  above their pin and drop onto it over lane B0 on M7 (trial top-41a).
+  Where column 1 begins, the upper channel has about 520 tracks, and with
+  the whole window it carried 528 nets (trial top-35). The whole window
+  climbing beside the notch overflowed there and over lane S1 (runs top-24
+  and top-35); the 160 bits climbing over lanes S1, A1 and B1 overflowed
+  along those lanes' edges, where column 1's own window climbs (trial
+  top-40a).
 * The lane controls of each lane follow its window's route from the hub.
 * Outputs of columns 1 and 2 come down on M7 over the lanes into the spine and
   run east to the compactor. The outputs of column 0 and the feeds of the

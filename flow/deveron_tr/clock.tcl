@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 # the top's sign-off, cannot show. The gates are made before the constraints
 # are read, so that the copies of the divider's gate carry clk_div2 at once
 # (its definition matches them); their clock pins hang on the clk branch's
-# root until the lane pins join the tree (below).
+# root until the lanes get their trunks (below).
 set clk_gate [$block findInst u_clk.u_gate_clk.u_icg]
 set div2_gate [$block findInst u_clk.u_gate_div2.u_icg]
 set tie_master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R]
@@ -521,11 +521,20 @@ dict for {name target} $macro_targets {
 }
 
 # LANE CLOCK PINS
-# Each lane's clk pin joins the tree above the nearest register of the top,
-# at the net whose arrival at the slow corner comes closest to the top's
-# registers' mean less the lane's own latency, so that the lane's registers
-# and the top's stand together. The lane's clk and clk_div2 pins hang there
-# behind their gate pair (above).
+# The lane's own tree takes about 330 ps at the slow corner to its
+# registers, so the top must bring the lane's pins within about 270 ps of
+# the clk port for the lane's registers to stand within 600 ps. Hung on the
+# register tree, each lane's gate pair took the branch's root (the lanes'
+# aim lay below it) and reached the lane's pins through the clock nets'
+# repair buffers, and the lane registers stood near 800 ps at placement and
+# at 996.6 ps once routed (run top-36). Each lane's gate pair now takes its
+# clock from the clk port's own net, like the clock unit's gates, through a
+# trunk of its own: LVT buffers in the spine and the channels, on the
+# straight way from the port to the pair. The climb over a row of lanes is
+# one wire on M7, since no cell stands over a lane. Lanes nearer the port
+# then get delay buffers at their pair until all lane pins arrive together,
+# at the latest trunk's arrival, or where that is earlier, at the top's
+# registers' mean less the lane's own latency, capped (below).
 set lane_latency {}
 set report [open [file join $::env(LANE_REPORTS) lane_6_final.rpt]]
 while { [gets $report line] >= 0 } {
@@ -540,40 +549,143 @@ foreach clock {clk clk_div2} {
   }
 }
 
+source [file join [file dirname [info script]] geometry.tcl]
+set spine_y [expr { $spine / 2 }]
+set lower_y [expr { $row_y(A) - $channel / 2 }]
+set upper_y [expr { $row_y(B) - $channel / 2 }]
+# Column 0 stands over the notch: its trunks climb just east of it.
+set notch_climb_x [expr { $notch_w + round(3.0 * $dbu) }]
+set trunk_step [expr { round(60.0 * $dbu) }]
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
+set port_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]
+
+# Points along a horizontal run, at most one step apart, the end included.
+proc run_points { x0 x1 y step } {
+  set points {}
+  set n [expr { int(ceil(abs(double($x1 - $x0)) / $step)) }]
+  for { set k 1 } { $k <= $n } { incr k } {
+    lappend points [list [expr { $x0 + round(double($x1 - $x0) * $k / $n) }] $y]
+  }
+  return $points
+}
+
+# One strong buffer at the port feeds the eight trunks, so that the port's
+# own net keeps its load: with the trunks' first buffers on it, the port's
+# edge at the clock unit's first buffer was 105 ps at the slow corner
+# (trial top-39a).
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] lane_trunk_root]
+[$root_buffer findITerm A] connect $port_net
+set root_net [odb::dbNet_create $block lane_trunk_root_net]
+$root_net setSigType CLOCK
+[$root_buffer findITerm Y] connect $root_net
+$root_buffer setLocation [expr { $port_x + round(2.0 * $dbu) }] $port_y
+$root_buffer setPlacementStatus PLACED
+set port_net $root_net
+
+set trunk_count 0
+set ::lane_trunks [dict create]
+foreach entry $::lane_clock_pins {
+  lassign $entry name clock -
+  if { [dict exists $::lane_trunks $name] } {
+    continue
+  }
+  set lane [$block findInst $name]
+  lassign [dict get $::lane_gates $name clk] clk_copy -
+  lassign [$clk_copy getLocation] gate_x gate_y
+  # Buffer points: along the spine, then one in each channel on the climb,
+  # then along the pair's channel.
+  set climb_x [expr { $gate_x < $notch_w ? $notch_climb_x : $gate_x }]
+  set points [run_points $port_x $climb_x $spine_y $trunk_step]
+  foreach channel_y [list $lower_y $upper_y] {
+    if { $gate_y > $channel_y + $channel } {
+      lappend points [list $climb_x $channel_y]
+    }
+  }
+  if { $climb_x != $gate_x } {
+    lappend points [list $climb_x $gate_y]
+    lappend points {*}[run_points $climb_x $gate_x $gate_y $trunk_step]
+  }
+  set net $port_net
+  set k 0
+  foreach point $points {
+    set buffer [odb::dbInst_create $block $trunk_master lane_trunk_${name}_$k]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block lane_trunk_${name}_net_$k]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    incr k
+    incr trunk_count
+  }
+  foreach lane_pin {clk clk_div2} {
+    lassign [dict get $::lane_gates $name $lane_pin] copy gated
+    set gate_clock [$copy findITerm CLK]
+    $gate_clock disconnect
+    $gate_clock connect $net
+    [$lane findITerm $lane_pin] connect $gated
+  }
+  dict set ::lane_trunks $name $net
+  utl::info FLW 914 [format "%s: trunk of %d buffers from the clk port to its gate pair at %s, %s um" \
+    $name $k [um $gate_x] [um $gate_y]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 set times {}
 dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
   lappend times [sta::time_sta_ui [dict get $corners slow]]
 }
-set lane_target [expr { [slow_mean $times] - [dict get $lane_latency clk] }]
+set top_target [expr { [slow_mean $times] - [dict get $lane_latency clk] }]
+# The lanes' registers may stand no later than 600 ps at the slow corner
+# once routed. The top's registers stood at 666.4 ps on the mean after the
+# steps above (trial top-39a), so lanes aimed at them came to the same, and
+# the aim is capped 40 ps short of the limit, for the route. The paths into
+# the lanes had 99.9 ps of setup slack or more at placement (the bank
+# select into lane B0; the window and the coefficients 150 ps or more).
+set lane_register_cap 560.0
+set lane_aim [expr { min($top_target, $lane_register_cap - [dict get $lane_latency clk]) }]
 
-
-# The pair's gates delay the pins by about 50 ps at the slow corner, so the
-# pair hangs that much higher up the tree.
-set gate_delay 50.0
-set lanes_done {}
-foreach entry $::lane_clock_pins {
-  lassign $entry name clock -
-  if { $name in $lanes_done } {
-    continue
+# Delay buffers at each pair's clock input bring the lane pins together.
+# The step is measured on the first buffer of each lane.
+for { set round 1 } { $round <= 3 } { incr round } {
+  set arrivals [dict create]
+  dict for {name net} $::lane_trunks {
+    dict set arrivals $name [slow_arrival [get_pins $name/clk]]
   }
-  lappend lanes_done $name
-  set lane [$block findInst $name]
-  set pin [$lane findITerm clk]
-  set box [$pin getBBox]
-  lassign [nearest_register [dict get $registers clk] \
-    [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]] best distance
-  set tap [tap_near $best [expr { $lane_target - $gate_delay }]]
-  foreach lane_pin {clk clk_div2} {
-    lassign [dict get $::lane_gates $name $lane_pin] copy net
-    set gate_clock [$copy findITerm CLK]
-    $gate_clock disconnect
-    $gate_clock connect $tap
-    [$lane findITerm $lane_pin] connect $net
+  set lane_target [tcl::mathfunc::max $lane_aim {*}[dict values $arrivals]]
+  set added 0
+  dict for {name arrival} $arrivals {
+    set count [expr { int(($lane_target - $arrival) / $step) }]
+    if { $count < 1 } {
+      continue
+    }
+    set loads {}
+    foreach lane_pin {clk clk_div2} {
+      lassign [dict get $::lane_gates $name $lane_pin] copy -
+      lappend loads [get_pins [$copy getName]/CLK]
+    }
+    for { set k 0 } { $k < $count } { incr k } {
+      insert_buffer -buffer_cell $::delay_cell -load_pins $loads \
+        -buffer_name lane_clock_delay -net_name lane_clock_delay_net
+    }
+    incr added $count
   }
-  utl::info FLW 914 [format "%s: gate pair on %s, above the register net %s %.1f um away" \
-    $name [$tap getName] [$best getName] [expr { double($distance) / $dbu }]]
+  utl::info FLW 916 [format "round %d: lane clk pins from %.1f to %.1f ps at SS, aimed at %.1f ps (registers' mean less the lane's %.1f ps: %.1f, cap %.1f); %d delay buffers" \
+    $round [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] \
+    $lane_target [dict get $lane_latency clk] $top_target [expr { $lane_register_cap - [dict get $lane_latency clk] }] $added]
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  if { $added == 0 } {
+    break
+  }
 }
-utl::info FLW 916 [format "lane clk pins aimed at %.1f ps at the slow corner" $lane_target]
 
 # The gate pairs' clock inputs reach back up the tree, and their enables and
 # test enables come from the clock unit across the die: the long wires get

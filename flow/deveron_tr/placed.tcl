@@ -44,21 +44,43 @@ top_scan_stitch {32 33 34 35 36 37 38 39} 40 ring_clk_g scan_in scan_out $::env(
 # placed top without its tree) the overflow fell from 13,546 to 4,323, in
 # the notch from 6,974 to 1,425, for 0.6% more wire.
 estimate_parasitics -placement
-# COLUMN0_WINDOW_NORTH bits of the window (spread evenly over its indices)
-# take their buffer in the north strip instead, so that they run west along
-# the strip and drop to the bank over lane B0 on M7. With all 384 in the
-# upper channel, the channel carried 528 nets where column 1 begins (trial
-# top-35), more than its tracks, and the router took the rest over lanes A1
-# and B1; with 160 in the north strip (trial top-36) the route's overflow
-# fell from 6,387 to 4,543.
-# The north buffers stand in a row along the strip over lane B1, so that
-# their inputs climb over column 1 on M7. Gathered at the column gap (run
-# top-36), they stood beside B1's bank registers where the strip was already
-# 85% full, and the detailed route left 2,251 violations there. Each has one
-# more buffer in each channel below it, on the same vertical: without them
-# the design repair buffered the 300 um climb with its own cells, off the
-# vertical (trial top-38a). The jogs over lanes S1 and A1 that are left come
-# from the first leg, out of the spine (trial top-38c).
+# COLUMN0_WINDOW_NORTH bits of the window take their buffer in the north
+# strip instead, so that they run west along the strip and drop to the bank
+# over lane B0 on M7. With all 384 in the upper channel, the channel carried
+# 528 nets where column 1 begins (trial top-35), more than its tracks, and
+# the router took the rest over lanes A1 and B1; with 160 in the north strip
+# (trial top-36) the route's overflow fell from 6,387 to 4,543. With 200
+# (trial top-39b) it rose from 2,146 to 2,822, and with 128 (trial top-40b)
+# it fell from 2,023 to 1,794 while setup at SS after the repair went from
+# -63.4 to -107.6 ps, so 160 stays.
+# The lanes' window pins stand in bit order along their south edges, so the
+# north bits are the ones whose pins stand furthest west in lane B0: each
+# drops from the strip straight onto its pin's place in the channel, and
+# the bits that come along the channel stop short of those pins. Spread
+# over the window's indices (run top-38), both kinds ran west along the
+# upper channel to pins all along the lanes' edges, and the channel's
+# corner over column 0 carried about 531 nets against about 567 tracks.
+# Each north bit has four buffers on its way: in the lower channel, the
+# upper channel and the strip on one vertical, and one more in the strip
+# straight above its pin. Without the two in the channels the design repair
+# buffered the 300 um climb with its own cells, off the vertical (trial
+# top-38a); without the last, the run along the strip and the drop to the
+# bank were one net, and a north bit (u_hist.newer[30] into
+# u_bcast0/window_o[158]) was the worst setup path of run top-38's sign-off
+# at SS, -297.7 ps. Each buffer drives about 100 um: as BUFx4 RVT they took
+# 115 to 120 ps each at SS, and the north bits met setup by 2.4 ps at
+# placement (trial top-39a), so they are LVT BUFx8 (+120.5 ps in trial
+# top-40a).
+# The verticals stand over column 1's west macros, in the order of the
+# bits' pins, so that the climb runs straight up from the hub on M5 and M7
+# and the strip's runs do not cross. Over lane B1 (run top-38, trials
+# top-39a and top-40a) the bits climbed over lanes S1 and A1 where column
+# 1's own window climbs to lane A1's and B1's pins, 384 nets in 37 um, and
+# the two overflowed along those lanes' edges (top-40a: 918 of 2,023 over
+# S1, A1 and B1; trial top-41a: 276 of 1,507). Gathered at the column gap
+# east of column 1 (run top-36), they stood beside B1's bank registers where
+# the strip was already 85% full, and the detailed route left 2,251
+# violations there.
 set window_x [um [expr { 2 * $pitch - $column_gap / 2 }]]
 set window_north 0
 if { [info exists ::env(COLUMN0_WINDOW_NORTH)] } {
@@ -68,24 +90,36 @@ set upper_y [um [expr { $row_y(B) - $channel / 2 }]]
 set lower_y [um [expr { $row_y(A) - $channel / 2 }]]
 set north_y [um [expr { $row_y(B) + $band + $north / 2 }]]
 set waypoint [list $window_x $upper_y]
-set north_x0 [expr { $pitch + $ram_w + $gap + round(5.0 * $dbu) }]
-set north_x1 [expr { $pitch + $ram_w + $gap + $lane_w - round(10.0 * $dbu) }]
-set waypoints 0
-set north_count 0
+set north_x0 [expr { $pitch + round(1.0 * $dbu) }]
+set north_x1 [expr { $pitch + $ram_w + $gap - round(1.0 * $dbu) }]
+set b0 [find_inst $block u_lane5]
+set window_bits {}
 foreach pin [get_pins -quiet {u_bcast0/window_o*/D}] {
   if { ![regexp {window_o\\?\[(\d+)} [get_full_name $pin] -> bit] } {
     utl::error FLW 944 "no window bit in [get_full_name $pin]"
   }
+  set lane_pin [$b0 findITerm "bcast_i\[$bit\]"]
+  if { $lane_pin == "NULL" } {
+    utl::error FLW 944 "lane B0 has no window pin bcast_i\[$bit\]"
+  }
+  set box [$lane_pin getBBox]
+  lappend window_bits [list [expr { ([$box xMin] + [$box xMax]) / 2 }] $bit $pin]
+}
+set window_bits [lsort -integer -index 0 $window_bits]
+set waypoints 0
+set north_count 0
+set step [expr { double($north_x1 - $north_x0) / max(1, $window_north) }]
+foreach entry $window_bits {
+  lassign $entry pin_x bit pin
   incr waypoints
-  if { ($bit + 1) * $window_north / 384 <= $bit * $window_north / 384 } {
+  if { $north_count >= $window_north } {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location $waypoint \
       -buffer_name column0_window -net_name column0_window_net
     continue
   }
-  set step [expr { double($north_x1 - $north_x0) / $window_north }]
   set x [um [expr { round($north_x0 + ($north_count + 0.5) * $step) }]]
-  foreach y [list $north_y $upper_y $lower_y] {
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location [list $x $y] \
+  foreach location [list [list [um $pin_x] $north_y] [list $x $north_y] [list $x $upper_y] [list $x $lower_y]] {
+    set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pin -location $location \
       -buffer_name column0_window -net_name column0_window_net]
     set pin [get_pins [get_full_name $buffer]/A]
   }
@@ -94,7 +128,7 @@ foreach pin [get_pins -quiet {u_bcast0/window_o*/D}] {
 if { $waypoints != 384 || $north_count != $window_north } {
   utl::error FLW 941 "column 0's bank has $waypoints window inputs ($north_count north), expected 384 ($window_north)"
 }
-utl::info FLW 942 "column 0's window: [expr { $waypoints - $north_count }] buffers at $waypoint um, $north_count from x [um $north_x0] to [um $north_x1] um at y $north_y um, each with one in each channel below"
+utl::info FLW 942 "column 0's window: [expr { $waypoints - $north_count }] buffers at $waypoint um, $north_count from x [um $north_x0] to [um $north_x1] um at y $north_y um, each with one in each channel below and one in the strip above its pin"
 
 # REPAIR
 # The ports are buffered after placement, and the parasitics are estimated

@@ -129,6 +129,34 @@ if { $step eq "hold" && [file exists $guard_file] } {
     }
   }
   close $stream
+  # A scan input on such a net could not be mended at all: the clock unit's
+  # reset register, early on the tree by design, fed the scan input of a
+  # history register 150 ps later, and hold stayed at -70.5 ps at SS through
+  # every session (trial top-39a). A scan input that misses hold there gets
+  # a buffer of its own first, on a net that the session may mend.
+  set scan_loads {}
+  foreach net $guarded {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if { [string match */SI [get_full_name $pin]] } {
+        lappend scan_loads $pin
+      }
+    }
+  }
+  set split 0
+  if { [llength $scan_loads] > 0 } {
+    foreach path [find_timing_paths -path_delay min -to $scan_loads -slack_max 10 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [lindex [[$path path] pins] 0]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -buffer_name scan_split -net_name scan_split_net
+      incr split
+    }
+  }
+  if { $split > 0 } {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  utl::info FLW 959 "hold: $split scan inputs on setup-critical nets get a buffer of their own"
   if { [llength $guarded] > 0 } {
     set_dont_touch $guarded
   }

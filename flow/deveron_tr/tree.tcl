@@ -49,6 +49,21 @@ foreach name {u_clk.u_gate_clk.u_icg u_clk.u_gate_div2.u_icg u_clk.u_gate_div4.u
   set gate [[ord::get_db_block] findInst $name]
   $gate swapMaster $gate_master
 }
+
+# LOAD-ENABLE GATES
+# Synthesis maps each load enable to the smallest gate, which took 66 ps at
+# the slow corner to drive its own small tree (trial top-39a: a north-strip
+# bank register of lane B0 was the latest clk register at 747.8 ps, behind
+# such a gate). They take the three-drive gate of the same flavour.
+set load_gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+set load_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] == "ICGx1_ASAP7_75t_R" } {
+    $inst swapMaster $load_gate_master
+    incr load_gates
+  }
+}
+utl::info FLW 917 "$load_gates load-enable gates take ICGx3_ASAP7_75t_R"
 detailed_placement
 foreach name {u_clk.u_gate_clk.u_icg u_clk.u_gate_div2.u_icg u_clk.u_gate_div4.u_icg} {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
