@@ -27,7 +27,7 @@ set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
   utl::error FLW 950 "the repair reads one corner a session, not '$corner'"
 }
-if { $step ni {setup hold} } {
+if { $step ni {balance setup hold} } {
   utl::error FLW 956 "unknown repair step '$step'"
 }
 
@@ -86,6 +86,74 @@ if { $mode eq "func" } {
   utl::info FLW 929 [format "%s: each lane's clk_div2 pin within %.1f ps of its clk pin" $corner $pair_worst]
 }
 
+# DIVIDED CLOCKS, ONE CORNER
+# The tree's session (clock.tcl) pads each divided clock at its gate to
+# clk's mean, but it reads both corners, and with both loaded the divided
+# clocks' registers read about 100 ps earlier at SS than with the slow
+# corner alone (trial top-41b: clk_div2 623.8 ps on the mean against 721.1
+# to 731.5 ps, with clk's flops at 606.7 ps on the median), so they came
+# out late. The balance step, at the slow corner alone and before any
+# repair, takes delay buffers back from in front of the clock unit's
+# divided-clock gates, or adds more, until each divided clock's mean
+# stands within half a buffer of clk's.
+if { $step eq "balance" } {
+  source [file join [file dirname [info script]] arrivals.tcl]
+  set block [ord::get_db_block]
+  set delay_step 30.0
+  proc clock_means { } {
+    sta::worst_slack_cmd max
+    set means [dict create]
+    dict for {clock pins} [::clock_arrival::latencies] {
+      set times {}
+      dict for {pin corners} $pins {
+        dict for {name time} $corners {
+          lappend times [sta::time_sta_ui $time]
+        }
+      }
+      dict set means $clock [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+    }
+    return $means
+  }
+  set means [clock_means]
+  foreach {clock gate_name} {clk_div2 u_clk.u_gate_div2.u_icg clk_div4 u_clk.u_gate_div4.u_icg} {
+    set late [expr { [dict get $means $clock] - [dict get $means clk] }]
+    set count [expr { int(abs($late) / $delay_step + 0.5) }]
+    set gate [$block findInst $gate_name]
+    set chain {}
+    set net [[$gate findITerm CLK] getNet]
+    while { 1 } {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" || ![string match clock_balance* [[$driver getInst] getName]] } {
+        break
+      }
+      lappend chain [[$driver getInst] getName]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set changed 0
+    if { $late > 0 && $count > 0 && [llength $chain] > 0 } {
+      set names [lrange $chain 0 [expr { min($count, [llength $chain]) - 1 }]]
+      remove_buffers {*}$names
+      set changed [expr { -[llength $names] }]
+    } elseif { $late < 0 && $count > 0 } {
+      for { set k 0 } { $k < $count } { incr k } {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $gate_name/CLK] \
+          -buffer_name clock_balance -net_name clock_balanced
+      }
+      set changed $count
+    }
+    utl::info FLW 960 [format "%s: mean %.1f ps at SS against clk's %.1f, %d delay buffers at its gate of %d, changed by %d" \
+      $clock [dict get $means $clock] [dict get $means clk] [llength $chain] [llength $chain] $changed]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set means [clock_means]
+  utl::info FLW 961 [format "after: clk %.1f, clk_div2 %.1f, clk_div4 %.1f ps at SS on the mean" \
+    [dict get $means clk] [dict get $means clk_div2] [dict get $means clk_div4]]
+  repair_state after
+  write_db $::env(REPAIR_OUT)
+  exit
+}
+
 # SETUP-CRITICAL NETS
 # A hold session reads one corner, so at FF it does not see what a delay cell
 # costs at SS. In run top-28 the last hold session put a delay cell of 111 ps
@@ -96,7 +164,14 @@ if { $mode eq "func" } {
 # only): a hold miss behind such a net is mended further on, where the net
 # has branched off the setup-critical path.
 set guard_file [file join [file dirname $::env(REPAIR_OUT)] 4_2_setup_critical.txt]
-set guard [expr { [info exists ::env(REPAIR_SETUP_GUARD)] ? $::env(REPAIR_SETUP_GUARD) : 80 }]
+# The guard was 80 ps while setup after the repair stood near -60 ps. With
+# the divided clocks balanced at one corner (the balance step above) setup
+# came to -0.6 ps, and the 1,388 nets within 80 ps of failing held the
+# crossings from the divided clocks into clk, which the balance had made
+# shorter: hold stayed at -56.0 ps at SS and -33.2 ps at FF
+# (u_phase.loop_step[118], trial top-42). With 30 ps (trial top-42g) the
+# repair ended at -7.8 ps of setup at SS and +10.0 ps of hold at FF.
+set guard [expr { [info exists ::env(REPAIR_SETUP_GUARD)] ? $::env(REPAIR_SETUP_GUARD) : 30 }]
 proc setup_critical_nets { guard } {
   set nets [dict create]
   set paths [find_timing_paths -path_delay max -slack_max $guard \

@@ -72,7 +72,12 @@ top-final:
 # (TNS -936 ps) after the first session, -184.6 ps (TNS -30,096 ps) after the
 # hold sessions, -98.3 ps (TNS -945 ps) after the second; hold at FF -9.0 ps
 # before the last session and +10.0 ps after it.
-TOP_REPAIR_STEPS ?= setup:func:slow hold:func:slow hold:func:fast hold:shift:slow hold:shift:fast \
+# The first session, at the slow corner alone, takes back the delay buffers
+# that the tree's session, with both corners loaded, put at the divided
+# clocks' gates (repair.tcl): on trial top-41b's tree clk_div2 moved from
+# 718.8 to 591.7 ps on the mean and clk_div4 from 678.6 to 614.7 ps, against
+# clk's 610.7 ps, and setup at SS before the repair from -235.7 to -168.2 ps.
+TOP_REPAIR_STEPS ?= balance:func:slow setup:func:slow hold:func:slow hold:func:fast hold:shift:slow hold:shift:fast \
   setup:func:slow hold:func:fast
 
 top-repair:
