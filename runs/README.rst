@@ -345,6 +345,15 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - column 0's north window bits spread over lane B1, with a buffer in
        each channel: 2,545 overflow (top-36: 3,156); hold at FF met after
        the repair (+10.0); the lane's sign-off passes again
+   * - top-39 to top-42
+     - trials to the global route from the RTL (top-39a to top-42g,
+       ``top-39.rst``)
+     - -7.8 after the tree's repair (top-42g; top-41b: -71.0)
+     -
+     - trunks from the clk port to the lanes' gate pairs; column 0's north
+       window bits by pin, over column 1's west macros; the divided clocks
+       balanced at one corner: 1,528 overflow (top-42g; top-41b:
+       1,507); hold at FF met after the repair
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -367,6 +376,7 @@ round), ``top-36.rst`` (lane A0's bank, column 0's window through the north
 strip, the macros' clocks, the layer adjustments, and the routed top and its
 sign-off run, of the previous round), ``top-38.rst`` (the macros'
 clock buffers, column 0's north window over lane B1, the top rebuilt from
-the RTL),
+the RTL), ``top-39.rst`` (trunks to the lanes' clock pins, column 0's
+window by pin, the divided clocks balanced at one corner),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
