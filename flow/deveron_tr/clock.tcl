@@ -574,7 +574,7 @@ proc run_points { x0 x1 y step } {
 
 # One strong buffer at the port feeds the eight trunks, so that the port's
 # own net keeps its load: with the trunks' first buffers on it, the port's
-# edge at the clock unit's first buffer was 105 ps at the slow corner
+# transition at the tree's first buffer was 107 ps at the slow corner
 # (trial top-39a).
 set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] lane_trunk_root]
 [$root_buffer findITerm A] connect $port_net

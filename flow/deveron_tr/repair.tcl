@@ -141,8 +141,8 @@ if { $step eq "balance" } {
       }
       set changed $count
     }
-    utl::info FLW 960 [format "%s: mean %.1f ps at SS against clk's %.1f, %d delay buffers at its gate of %d, changed by %d" \
-      $clock [dict get $means $clock] [dict get $means clk] [llength $chain] [llength $chain] $changed]
+    utl::info FLW 960 [format "%s: mean %.1f ps at SS against clk's %.1f, %d delay buffers at its gate, changed by %d" \
+      $clock [dict get $means $clock] [dict get $means clk] [llength $chain] $changed]
   }
   detailed_placement
   estimate_parasitics -placement
