@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-replace top-check top-report top-image \
-  top-cts top-repair top-grt top-route top-final top-gds top-views top-routed-image top-congestion-map top-channel-tracks
+  top-cts top-repair top-grt top-route top-eco top-final top-gds top-views top-routed-image top-congestion-map top-channel-tracks
 
 # LANE VIEWS
 # Written from the lane flow's latest database until its own abstract exists.
@@ -57,6 +57,7 @@ top-final:
 	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
 	$(MAKE) --no-print-directory top-repair
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory top-eco
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(MAKE) --no-print-directory top-gds
 
@@ -95,6 +96,40 @@ top-repair:
 	  cp $$in $(TOP_RESULTS)/4_2_repair.odb; \
 	fi; \
 	cp -p $(TOP_RESULTS)/4_2_repair.odb $(TOP_RESULTS)/4_cts.odb
+
+# ECO ON THE ROUTED TOP
+# Flavour swaps only, so that no wire changes (eco.tcl). The routed database
+# is kept as 5_route_routed.odb, and the steps run from it whenever the
+# route is newer: the extraction, the hold guard at FF in each mode, setup
+# at SS, then hold at FF and at SS in each mode. The last result becomes
+# 5_route.odb, which the finish reads.
+TOP_ECO_STEPS ?= extract:func:slow guard:func:fast guard:shift:fast setup:func:slow \
+  hold:func:fast hold:shift:fast hold:func:slow hold:shift:slow
+TOP_ECO_GUARD ?= 20
+
+top-eco:
+	set -e; \
+	if [ ! -f $(TOP_RESULTS)/5_route_routed.odb ] || [ $(TOP_RESULTS)/5_route_routed.odb -ot $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
+	  cp -p $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route_routed.odb; \
+	  rm -f $(TOP_RESULTS)/5_4_eco_done; \
+	fi; \
+	if [ ! -f $(TOP_RESULTS)/5_4_eco_done ]; then \
+	  in=$(TOP_RESULTS)/5_route_routed.odb; n=0; \
+	  rm -f $(TOP_RESULTS)/5_4_eco_hold_guard.txt $(TOP_RESULTS)/5_4_eco_setup_guard.txt; \
+	  for item in $(TOP_ECO_STEPS); do \
+	    step=$${item%%:*}; rest=$${item#*:}; mode=$${rest%:*}; corner=$${rest#*:}; n=$$((n + 1)); \
+	    name=5_4_$${n}_eco_$${step}_$${mode}_$${corner}; \
+	    ECO_IN=$$in ECO_OUT=$(TOP_RESULTS)/$$name.odb ECO_STEP=$$step ECO_GUARD=$(TOP_ECO_GUARD) \
+	      ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef ECO_SDC=$(CURDIR)/constraints/deveron_tr.$$mode.sdc \
+	      ECO_HOLD_GUARD_FILE=$(TOP_RESULTS)/5_4_eco_hold_guard.txt \
+	      ECO_SETUP_GUARD_FILE=$(TOP_RESULTS)/5_4_eco_setup_guard.txt \
+	      $(TOP_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/eco.tcl \
+	      RUN_LOG_NAME_STEM=$$name; \
+	    if [ $$step = setup ] || [ $$step = hold ]; then in=$(TOP_RESULTS)/$$name.odb; fi; \
+	  done; \
+	  cp $$in $(TOP_RESULTS)/5_route.odb; \
+	  touch $(TOP_RESULTS)/5_4_eco_done; \
+	fi
 
 # GDS
 # The flow's merge draws the top with the lane's cell empty (config.mk), and
