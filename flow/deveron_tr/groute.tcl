@@ -25,11 +25,15 @@ proc top_lane_routing_view { } {
   set f [open $view w]
   puts -nonewline $f $text
   close $f
-  read_lef $view
+  # A database written after the global route keeps the view's master, and
+  # a session that routes it again (grt_repair.tcl) reads it from there.
+  if { [$db findMaster deveron_lane_groute] == "NULL" } {
+    read_lef $view
+  }
 
   # The timing engine checks a swapped master's arcs, so the view gets the
   # lane's timing under its own name.
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     set f [open [file join $::env(LANE_VIEWS) deveron_lane_$corner.lib]]
     set lib [read $f]
     close $f

@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-replace top-check top-report top-image \
-  top-cts top-repair top-grt top-route top-eco top-final top-gds top-views top-routed-image top-congestion-map top-channel-tracks
+  top-cts top-repair top-grt top-grt-repair top-route top-eco top-final top-gds top-views top-routed-image top-congestion-map top-channel-tracks
 
 # LANE VIEWS
 # Written from the lane flow's latest database until its own abstract exists.
@@ -49,13 +49,31 @@ top-cts:
 
 top-grt:
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_1_grt.odb
+	$(MAKE) --no-print-directory top-grt-repair
 
-top-route:
+top-route: top-grt
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_route.odb
+
+# SETUP REPAIR AFTER THE GLOBAL ROUTE
+# A session at the slow corner alone times the global route's parasitics,
+# repairs setup and routes the changed nets again (grt_repair.tcl). The
+# global route's own database is kept as 5_1_grt_global.odb, and the
+# session writes 5_1_grt.odb, which the detailed route reads. It runs again
+# when the tree's database is newer than its mark.
+top-grt-repair:
+	set -e; \
+	if [ ! -f $(TOP_RESULTS)/5_1_grt_repair_done ] || [ $(TOP_RESULTS)/5_1_grt_repair_done -ot $(TOP_RESULTS)/4_cts.odb ]; then \
+	  cp -p $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_global.odb; \
+	  GRT_REPAIR_IN=$(TOP_RESULTS)/5_1_grt_global.odb GRT_REPAIR_OUT=$(TOP_RESULTS)/5_1_grt.odb \
+	    $(TOP_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/grt_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_1_grt_repair; \
+	  touch $(TOP_RESULTS)/5_1_grt_repair_done; \
+	fi
 
 top-final:
 	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
 	$(MAKE) --no-print-directory top-repair
+	$(MAKE) --no-print-directory top-grt
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
 	$(MAKE) --no-print-directory top-eco
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

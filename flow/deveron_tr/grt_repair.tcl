@@ -1,0 +1,62 @@
+# SETUP REPAIR AFTER THE GLOBAL ROUTE, AT THE SLOW CORNER ALONE
+# The repair after the tree times the placement's estimate, which takes a
+# net straight from pin to pin. Routed globally, the nets from the hub to
+# the far lanes run longer: on trial top-41b's global route, with the
+# router's parasitics, the clk_div2 enable into lane 7's gate pair missed
+# setup by 214.9 ps, the synchronized reset into lanes 5 and 2 by 199.1 and
+# 178.2 ps, and the divided clocks' paths into the frame detector by up to
+# 184.8 ps (TNS -18,011.7 ps at SS). This session times the global route's
+# parasitics with the flow's constraints at SS alone (repair.tcl says why
+# one corner), repairs setup, legalizes, and routes the changed nets again
+# in an incremental global route, on the lanes' routing view (groute.tcl).
+# On that route it took 2 minutes: WNS -105.0 ps, TNS -1,686.8 ps, the worst
+# paths now in the compactor's drop count; hold at SS moved from -41.1 to
+# -40.8 ps.
+# GRT_REPAIR_IN is the global route's database, GRT_REPAIR_OUT this one's.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+if { $::env(CORNERS) ne "slow" } {
+  utl::error FLW 980 "the repair after the global route reads the slow corner alone, not '$::env(CORNERS)'"
+}
+read_db $::env(GRT_REPAIR_IN)
+if { ![grt::have_routes] } {
+  utl::error FLW 981 "$::env(GRT_REPAIR_IN) holds no global route"
+}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# The lanes' routing view, the layer adjustments and the closing flag of
+# the global route.
+source $::env(PROJECT_ROOT)/flow/deveron_tr/groute.tcl
+
+proc grt_repair_state { when } {
+  utl::info FLW 982 [format "after the global route, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at SS, %d instances" \
+    $when [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength [[ord::get_db_block] getInsts]]]
+}
+estimate_parasitics -global_routing
+grt_repair_state "before the repair"
+
+global_route -start_incremental
+# Bounded like the setup sessions after the tree (repair.tcl); buffers are
+# not removed, so that the hold buffers stay.
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal -max_iterations 1500
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_repair_congestion.rpt
+estimate_parasitics -global_routing
+grt_repair_state "after the repair"
+
+# The lanes go back on their abstract, and the guides are written for the
+# detailed router.
+source $::env(PROJECT_ROOT)/flow/deveron_tr/groute_post.tcl
+write_guides $::env(RESULTS_DIR)/route.guide
+write_db $::env(GRT_REPAIR_OUT)
