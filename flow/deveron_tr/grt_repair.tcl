@@ -1,4 +1,4 @@
-# SETUP REPAIR AFTER THE GLOBAL ROUTE, AT THE SLOW CORNER ALONE
+# REPAIR AFTER THE GLOBAL ROUTE, ONE STEP AND ONE CORNER A SESSION
 # The repair after the tree times the placement's estimate, which takes a
 # net straight from pin to pin. Routed globally, the nets from the hub to
 # the far lanes run longer: on trial top-41b's global route, with the
@@ -12,12 +12,22 @@
 # On that route it took 2 minutes: WNS -105.0 ps, TNS -1,686.8 ps, the worst
 # paths now in the compactor's drop count; hold at SS moved from -41.1 to
 # -40.8 ps.
-# GRT_REPAIR_IN is the global route's database, GRT_REPAIR_OUT this one's.
+# GRT_REPAIR_STEP setup does that, at SS alone. GRT_REPAIR_STEP hold, at one
+# corner, repairs hold the same way, and leaves alone the nets of the paths
+# that the last setup step found within GRT_REPAIR_GUARD ps of failing at SS
+# (GRT_REPAIR_GUARD_FILE), as the repair after the tree does (repair.tcl).
+# The sessions and their order are the Makefile's (top-grt-repair).
+# GRT_REPAIR_IN is the database read, GRT_REPAIR_OUT this session's.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-if { $::env(CORNERS) ne "slow" } {
-  utl::error FLW 980 "the repair after the global route reads the slow corner alone, not '$::env(CORNERS)'"
+set step $::env(GRT_REPAIR_STEP)
+set corner $::env(CORNERS)
+if { $step ni {setup hold} } {
+  utl::error FLW 983 "unknown step '$step' after the global route"
+}
+if { [llength $corner] != 1 || ($step eq "setup" && $corner ne "slow") } {
+  utl::error FLW 980 "the $step repair after the global route cannot read '$corner'"
 }
 read_db $::env(GRT_REPAIR_IN)
 if { ![grt::have_routes] } {
@@ -38,22 +48,72 @@ set_placement_padding -global \
 source $::env(PROJECT_ROOT)/flow/deveron_tr/groute.tcl
 
 proc grt_repair_state { when } {
-  utl::info FLW 982 [format "after the global route, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at SS, %d instances" \
-    $when [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  utl::info FLW 982 [format "after the global route, %s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, %d instances" \
+    $::step $::corner $when [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength [[ord::get_db_block] getInsts]]]
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [llength [[ord::get_db_block] getInsts]]]
 }
 estimate_parasitics -global_routing
 grt_repair_state "before the repair"
 
+set guard_file $::env(GRT_REPAIR_GUARD_FILE)
+set guarded {}
+if { $step eq "hold" } {
+  set stream [open $guard_file]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set net [get_nets -quiet $name]
+    if { $net != "" } {
+      lappend guarded $net
+    }
+  }
+  close $stream
+  if { [llength $guarded] > 0 } {
+    set_dont_touch $guarded
+  }
+  utl::info FLW 984 "hold: [llength $guarded] setup-critical nets left alone"
+}
+
 global_route -start_incremental
-# Bounded like the setup sessions after the tree (repair.tcl); buffers are
-# not removed, so that the hold buffers stay.
-repair_timing -setup -skip_gate_cloning -skip_buffer_removal -max_iterations 1500
+if { $step eq "setup" } {
+  # Bounded like the setup sessions after the tree (repair.tcl); buffers
+  # are not removed, so that the hold buffers stay.
+  repair_timing -setup -skip_gate_cloning -skip_buffer_removal -max_iterations 1500
+} elseif { [catch { repair_timing -hold -max_buffer_percent 1 } message] } {
+  utl::warn FLW 985 "$corner: hold repair stopped at its bound: $message"
+}
+if { [llength $guarded] > 0 } {
+  unset_dont_touch $guarded
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_repair_congestion.rpt
 estimate_parasitics -global_routing
 grt_repair_state "after the repair"
+
+if { $step eq "setup" } {
+  set guard $::env(GRT_REPAIR_GUARD)
+  set nets [dict create]
+  set paths [find_timing_paths -path_delay max -slack_max $guard \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $paths {
+    foreach pin [[$path path] pins] {
+      if { [$pin is_top_level_port] } {
+        continue
+      }
+      if { [get_property $pin is_register_clock] || [get_property $pin is_clock] } {
+        break
+      }
+      set net [$pin net]
+      if { $net != "NULL" && $net != "" } {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  set stream [open $guard_file w]
+  puts $stream [join [dict keys $nets] "\n"]
+  close $stream
+  utl::info FLW 986 "setup: [llength $paths] endpoints within $guard ps of failing, [dict size $nets] nets written to $guard_file"
+}
 
 # The lanes go back on their abstract, and the guides are written for the
 # detailed router.
