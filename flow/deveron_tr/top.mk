@@ -85,6 +85,51 @@ top-grt-repair:
 	  touch $(TOP_RESULTS)/5_1_grt_repair_done; \
 	fi
 
+top-final:
+	$(TOP_ORFS) $(TOP_RESULTS)/4_cts.odb
+	$(MAKE) --no-print-directory top-repair
+	$(MAKE) --no-print-directory top-grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory top-eco
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(MAKE) --no-print-directory top-gds
+
+# REPAIR AFTER THE TREE
+# After the tree's session, setup and hold are repaired in a session for
+# each step, corner and mode (repair.tcl): with both corners loaded, the
+# divided clocks read the other corner's latency up to their gates. The
+# sessions follow each other from the tree's database, and the last one's
+# result becomes the stage's database. They run again when the tree is newer
+# than their result. The hold buffers at FF cost setup at SS, which the
+# second setup session takes back, and the last session mends the few hold
+# misses that it leaves. On top-28's tree (trial top-29): setup at SS -94.6 ps
+# (TNS -936 ps) after the first session, -184.6 ps (TNS -30,096 ps) after the
+# hold sessions, -98.3 ps (TNS -945 ps) after the second; hold at FF -9.0 ps
+# before the last session and +10.0 ps after it.
+# The first session, at the slow corner alone, takes back the delay buffers
+# that the tree's session, with both corners loaded, put at the divided
+# clocks' gates (repair.tcl): on trial top-41b's tree clk_div2 moved from
+# 718.8 to 591.7 ps on the mean and clk_div4 from 678.6 to 614.7 ps, against
+# clk's 610.7 ps, and setup at SS before the repair from -235.7 to -168.2 ps.
+TOP_REPAIR_STEPS ?= balance:func:slow setup:func:slow hold:func:slow hold:func:fast hold:shift:slow hold:shift:fast \
+  setup:func:slow hold:func:fast
+
+top-repair:
+	set -e; \
+	if [ ! -f $(TOP_RESULTS)/4_2_repair.odb ] || [ $(TOP_RESULTS)/4_2_repair.odb -ot $(TOP_RESULTS)/4_1_cts.odb ]; then \
+	  in=$(TOP_RESULTS)/4_1_cts.odb; n=0; \
+	  for item in $(TOP_REPAIR_STEPS); do \
+	    step=$${item%%:*}; rest=$${item#*:}; mode=$${rest%:*}; corner=$${rest#*:}; n=$$((n + 1)); \
+	    name=4_2_$${n}_$${step}_$${mode}_$${corner}; \
+	    REPAIR_IN=$$in REPAIR_OUT=$(TOP_RESULTS)/$$name.odb REPAIR_STEP=$$step REPAIR_MODE=$$mode \
+	      $(TOP_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/repair.tcl \
+	      RUN_LOG_NAME_STEM=$$name; \
+	    in=$(TOP_RESULTS)/$$name.odb; \
+	  done; \
+	  cp $$in $(TOP_RESULTS)/4_2_repair.odb; \
+	fi; \
+	cp -p $(TOP_RESULTS)/4_2_repair.odb $(TOP_RESULTS)/4_cts.odb
+
 # ECO ON THE ROUTED TOP
 # Flavour swaps only, so that no wire changes (eco.tcl). The routed database
 # is kept as 5_route_routed.odb, and the steps run from it whenever the
