@@ -354,6 +354,17 @@ top-13 to top-16 built its clock tree on top-11's placement:
        window bits by pin, over column 1's west macros; the divided clocks
        balanced at one corner: 1,528 overflow (top-42g; top-41b:
        1,507); hold at FF met after the repair
+   * - top-43
+     - trial top-42g's global route, the setup session after it (d3562bf),
+       the detailed route at fourteen threads bounded at five passes
+       (5,415 violations), then make signoff on 9f7a4db: the ECO's swaps,
+       GDS, views and sign-off
+     - -17.4 at the global route after the session, -90.9 at sign-off
+     - 21 at sign-off
+     - SIGNOFF OPEN; hold at FF -28.6 ps (137 endpoints); the worst setup
+       path a clk to clk_div4 crossing whose launch clock stands 155 ps
+       after its capture clock once routed (105 ps at the global route)
+       (``top-43.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -374,9 +385,11 @@ the lanes' gate pairs), ``top-33.rst`` (row B's banks in the upper
 channel), ``top-34.rst`` (the routed top and its sign-off run, of an earlier
 round), ``top-36.rst`` (lane A0's bank, column 0's window through the north
 strip, the macros' clocks, the layer adjustments, and the routed top and its
-sign-off run, of the previous round), ``top-38.rst`` (the macros'
+sign-off run, of an earlier round), ``top-38.rst`` (the macros'
 clock buffers, column 0's north window over lane B1, the top rebuilt from
 the RTL), ``top-39.rst`` (trunks to the lanes' clock pins, column 0's
-window by pin, the divided clocks balanced at one corner),
+window by pin, the divided clocks balanced at one corner), ``top-43.rst``
+(the repair after the global route, the ECO of flavour swaps, and the
+routed top and its sign-off run, of this round),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
