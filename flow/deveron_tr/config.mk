@@ -176,8 +176,9 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute_post.tcl
 # M4 to M7, which the cells do not use, lose less (groute.tcl). On trial
 # top-36's tree the overflow fell from 4,543 to 3,156.
 export TOP_GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
-# Timing is repaired after the tree (clock.tcl); the route's own repair
-# passes are left out to bound its time.
+# The route's own repair passes are left out: they read both corners in
+# one session. Sessions of one corner each repair after the global route
+# instead (make top-grt-repair, grt_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules and no diode cell; the flow's antenna pass
 # after the global route dropped the congested routes (EST-0005, run top-19).
