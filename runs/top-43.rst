@@ -195,3 +195,29 @@ north strip (732 above y 300 um) and elsewhere (1,823).
 
 The rtl check's random comparison differed on ``u_lane7/bcast_i`` in cycle
 0 of all 64 runs, as in every run since top-24: its ``tool:`` row stands.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final netlists and sign-off's parasitics of both
+levels (the top with its eight lanes), in ``make signoff``; at SS in
+function:
+
+* ``clk`` at the lanes' flops 586.3 to 713.1 ps (mean 635.6 ps) against
+  600 ps; ``clk_div2`` at the lanes 604.3 to 688.1 ps and ``clk_div4`` at
+  the top 658.4 to 746.5 ps, against 710 ps.
+* Skew within ``clk`` 255.5 ps (the clock unit's ring reset copy at
+  567.8 ps, ``u_coef5/word_a[99]`` at 823.3 ps), within ``ring_clk``
+  147.9 ps, within ``clk_div2`` 83.8 ps and ``clk_div4`` 88.1 ps; at
+  crossing pairs up to +113.5 ps from ``clk`` into ``clk_div2`` and
+  +170.2 ps into ``clk_div4``, both from the clock unit's reset
+  synchronizer.
+* Setup from ``clk`` to ``clk`` -187.1 ps, ``u_bcast1/window_o[345]`` into
+  lane 3's ``window_q[345]``, which the top's sign-off, reading the lane's
+  timing view, reports at -20.8 ps; the difference was not traced.
+* At FF, hold from ``clk`` to ``clk`` -48.0 ps from the port
+  ``smp_data_i[118]`` into ``u_smp.row[118]``, -2.7 ps into ``clk_div2``
+  and -6.5 ps within ``clk_div4``.
+
+The fail test (a lane's output registers' clock 400 ps late) failed as it
+must. The clock-pair table is ``doc/clock_pairs.rst``.
