@@ -46,6 +46,7 @@ set_placement_padding -global \
 # The lanes' routing view, the layer adjustments and the closing flag of
 # the global route.
 source $::env(PROJECT_ROOT)/flow/deveron_tr/groute.tcl
+source $::env(PROJECT_ROOT)/flow/deveron_tr/guard.tcl
 
 proc grt_repair_state { when } {
   utl::info FLW 982 [format "after the global route, %s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, %d instances" \
@@ -60,14 +61,7 @@ grt_repair_state "before the repair"
 set guard_file $::env(GRT_REPAIR_GUARD_FILE)
 set guarded {}
 if { $step eq "hold" } {
-  set stream [open $guard_file]
-  foreach name [split [string trim [read $stream]] "\n"] {
-    set net [get_nets -quiet $name]
-    if { $net != "" } {
-      lappend guarded $net
-    }
-  }
-  close $stream
+  set guarded [read_setup_critical_nets $guard_file]
   if { [llength $guarded] > 0 } {
     set_dont_touch $guarded
   }
@@ -92,27 +86,9 @@ grt_repair_state "after the repair"
 
 if { $step eq "setup" } {
   set guard $::env(GRT_REPAIR_GUARD)
-  set nets [dict create]
-  set paths [find_timing_paths -path_delay max -slack_max $guard \
-    -group_path_count 100000 -endpoint_path_count 1]
-  foreach path $paths {
-    foreach pin [[$path path] pins] {
-      if { [$pin is_top_level_port] } {
-        continue
-      }
-      if { [get_property $pin is_register_clock] || [get_property $pin is_clock] } {
-        break
-      }
-      set net [$pin net]
-      if { $net != "NULL" && $net != "" } {
-        dict set nets [get_full_name $net] 1
-      }
-    }
-  }
-  set stream [open $guard_file w]
-  puts $stream [join [dict keys $nets] "\n"]
-  close $stream
-  utl::info FLW 986 "setup: [llength $paths] endpoints within $guard ps of failing, [dict size $nets] nets written to $guard_file"
+  lassign [setup_critical_nets $guard] path_count names
+  write_setup_critical_nets $guard_file $names
+  utl::info FLW 986 "setup: $path_count endpoints within $guard ps of failing, [llength $names] nets written to $guard_file"
 }
 
 # The lanes go back on their abstract, and the guides are written for the

@@ -172,38 +172,10 @@ set guard_file [file join [file dirname $::env(REPAIR_OUT)] 4_2_setup_critical.t
 # (u_phase.loop_step[118], trial top-42). With 30 ps (trial top-42g) the
 # repair ended at -7.8 ps of setup at SS and +10.0 ps of hold at FF.
 set guard [expr { [info exists ::env(REPAIR_SETUP_GUARD)] ? $::env(REPAIR_SETUP_GUARD) : 30 }]
-proc setup_critical_nets { guard } {
-  set nets [dict create]
-  set paths [find_timing_paths -path_delay max -slack_max $guard \
-    -group_path_count 100000 -endpoint_path_count 1]
-  foreach path $paths {
-    # The pins run from the endpoint back to the launch clock's source; the
-    # data path ends at the launching register's clock pin.
-    foreach pin [[$path path] pins] {
-      if { [$pin is_top_level_port] } {
-        continue
-      }
-      if { [get_property $pin is_register_clock] || [get_property $pin is_clock] } {
-        break
-      }
-      set net [$pin net]
-      if { $net != "NULL" && $net != "" } {
-        dict set nets [get_full_name $net] 1
-      }
-    }
-  }
-  return [list [llength $paths] [dict keys $nets]]
-}
+source [file join [file dirname [info script]] guard.tcl]
 set guarded {}
 if { $step eq "hold" && [file exists $guard_file] } {
-  set stream [open $guard_file]
-  foreach name [split [string trim [read $stream]] "\n"] {
-    set net [get_nets -quiet $name]
-    if { $net != "" } {
-      lappend guarded $net
-    }
-  }
-  close $stream
+  set guarded [read_setup_critical_nets $guard_file]
   # A scan input on such a net could not be mended at all: the clock unit's
   # reset register, early on the tree by design, fed the scan input of a
   # history register 150 ps later, and hold stayed at -70.5 ps at SS through
@@ -279,9 +251,7 @@ repair_state after
 
 if { $step eq "setup" && $corner eq "slow" && $mode eq "func" } {
   lassign [setup_critical_nets $guard] path_count names
-  set stream [open $guard_file w]
-  puts $stream [join $names "\n"]
-  close $stream
+  write_setup_critical_nets $guard_file $names
   utl::info FLW 958 "setup: $path_count endpoints within $guard ps of failing, [llength $names] nets written to $guard_file"
 }
 

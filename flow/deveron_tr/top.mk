@@ -60,7 +60,8 @@ top-route: top-grt
 # setup at SS, hold at FF, which costs setup at SS, then both once more. The
 # global route's own database is kept as 5_1_grt_global.odb, and the last
 # session writes 5_1_grt.odb, which the detailed route reads. They run again
-# when the tree's database is newer than their mark. On trial top-42g's
+# when the global route's database is newer than their mark, that is, when
+# the flow has routed it again. On trial top-42g's
 # global route: setup at SS -318.7 ps (TNS -31,675.9 ps) before, -17.4 ps
 # after the first session; hold at FF -28.0 ps before the second and
 # -3.9 ps after it, setup at SS then -54.7 ps; after the last two, setup at
@@ -69,7 +70,7 @@ TOP_GRT_REPAIR_STEPS ?= setup:slow hold:fast setup:slow hold:fast
 
 top-grt-repair:
 	set -e; \
-	if [ ! -f $(TOP_RESULTS)/5_1_grt_repair_done ] || [ $(TOP_RESULTS)/5_1_grt_repair_done -ot $(TOP_RESULTS)/4_cts.odb ]; then \
+	if [ ! -f $(TOP_RESULTS)/5_1_grt_repair_done ] || [ $(TOP_RESULTS)/5_1_grt_repair_done -ot $(TOP_RESULTS)/5_1_grt.odb ]; then \
 	  cp -p $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_global.odb; \
 	  in=$(TOP_RESULTS)/5_1_grt_global.odb; n=0; \
 	  for item in $(TOP_GRT_REPAIR_STEPS); do \
