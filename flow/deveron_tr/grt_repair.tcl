@@ -12,7 +12,8 @@
 # On that route it took 2 minutes: WNS -105.0 ps, TNS -1,686.8 ps, the worst
 # paths now in the compactor's drop count; hold at SS moved from -41.1 to
 # -40.8 ps.
-# GRT_REPAIR_STEP setup does that, at SS alone. GRT_REPAIR_STEP hold, at one
+# GRT_REPAIR_STEP setup does that, at SS alone, after a design repair for
+# slew and capacitance on the same parasitics. GRT_REPAIR_STEP hold, at one
 # corner, repairs hold the same way, and leaves alone the nets of the paths
 # that the last setup step found within GRT_REPAIR_GUARD ps of failing at SS
 # (GRT_REPAIR_GUARD_FILE), as the repair after the tree does (repair.tcl).
@@ -49,10 +50,11 @@ source $::env(PROJECT_ROOT)/flow/deveron_tr/groute.tcl
 source $::env(PROJECT_ROOT)/flow/deveron_tr/guard.tcl
 
 proc grt_repair_state { when } {
-  utl::info FLW 982 [format "after the global route, %s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, %d instances" \
+  utl::info FLW 982 [format "after the global route, %s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, %d slew and %d capacitance violators, %d instances" \
     $::step $::corner $when [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [llength [[ord::get_db_block] getInsts]]]
 }
 estimate_parasitics -global_routing
@@ -70,6 +72,14 @@ if { $step eq "hold" } {
 
 global_route -start_incremental
 if { $step eq "setup" } {
+  # The design repair at placement times the placement's estimate, by
+  # which the window's drivers met the slew limit: on trial top-42g's
+  # global route, 703 pins stood over it at SS, among them the bank's
+  # INVx2 drivers of bits that climb 200 um to three lanes (600 ps), and
+  # run top-43's sign-off counted 1,269. The design repair runs here again
+  # on the router's parasitics first (703 to 204 on that route).
+  repair_design
+  grt_repair_state "after the design repair"
   # Bounded like the setup sessions after the tree (repair.tcl); buffers
   # are not removed, so that the hold buffers stay.
   repair_timing -setup -skip_gate_cloning -skip_buffer_removal -max_iterations 1500

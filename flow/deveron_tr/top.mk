@@ -65,7 +65,10 @@ top-route: top-grt
 # global route: setup at SS -318.7 ps (TNS -31,675.9 ps) before, -17.4 ps
 # after the first session; hold at FF -28.0 ps before the second and
 # -3.9 ps after it, setup at SS then -54.7 ps; after the last two, setup at
-# SS -8.8 ps, hold at FF +0.6 ps and at SS +12.5 ps.
+# SS -8.8 ps, hold at FF +0.6 ps and at SS +12.5 ps. With the design repair
+# at the head of each setup session (grt_repair.tcl), on the same route:
+# 703 pins over the slew limit at SS before, 174 after the four sessions,
+# setup at SS -4.8 ps and hold at FF +0.2 ps, 48,759 cells (48,568).
 TOP_GRT_REPAIR_STEPS ?= setup:slow hold:fast setup:slow hold:fast
 
 top-grt-repair:
