@@ -17,6 +17,8 @@
 # corner, repairs hold the same way, and leaves alone the nets of the paths
 # that the last setup step found within GRT_REPAIR_GUARD ps of failing at SS
 # (GRT_REPAIR_GUARD_FILE), as the repair after the tree does (repair.tcl).
+# GRT_REPAIR_MODE, func unless set, picks the constraints: func the flow's,
+# shift the shift mode's (hold only).
 # The sessions and their order are the Makefile's (top-grt-repair).
 # GRT_REPAIR_IN is the database read, GRT_REPAIR_OUT this session's.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -24,8 +26,15 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set step $::env(GRT_REPAIR_STEP)
 set corner $::env(CORNERS)
+set mode func
+if { [info exists ::env(GRT_REPAIR_MODE)] } {
+  set mode $::env(GRT_REPAIR_MODE)
+}
 if { $step ni {setup hold} } {
   utl::error FLW 983 "unknown step '$step' after the global route"
+}
+if { $mode ni {func shift} || ($step eq "setup" && $mode ne "func") } {
+  utl::error FLW 987 "the $step repair after the global route has no mode '$mode'"
 }
 if { [llength $corner] != 1 || ($step eq "setup" && $corner ne "slow") } {
   utl::error FLW 980 "the $step repair after the global route cannot read '$corner'"
@@ -35,7 +44,11 @@ if { ![grt::have_routes] } {
   utl::error FLW 981 "$::env(GRT_REPAIR_IN) holds no global route"
 }
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+if { $mode eq "func" } {
+  read_sdc $::env(TOP_SDC)
+} else {
+  read_sdc $::env(PROJECT_ROOT)/constraints/deveron_tr.shift.sdc
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -50,8 +63,8 @@ source $::env(PROJECT_ROOT)/flow/deveron_tr/groute.tcl
 source $::env(PROJECT_ROOT)/flow/deveron_tr/guard.tcl
 
 proc grt_repair_state { when } {
-  utl::info FLW 982 [format "after the global route, %s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, %d slew and %d capacitance violators, %d instances" \
-    $::step $::corner $when [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  utl::info FLW 982 [format "after the global route, %s %s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, %d slew and %d capacitance violators, %d instances" \
+    $::step $::mode $::corner $when [sta::time_sta_ui [sta::worst_slack_cmd max]] \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
@@ -84,7 +97,7 @@ if { $step eq "setup" } {
   # are not removed, so that the hold buffers stay.
   repair_timing -setup -skip_gate_cloning -skip_buffer_removal -max_iterations 1500
 } elseif { [catch { repair_timing -hold -max_buffer_percent 1 } message] } {
-  utl::warn FLW 985 "$corner: hold repair stopped at its bound: $message"
+  utl::warn FLW 985 "$mode $corner: hold repair stopped at its bound: $message"
 }
 if { [llength $guarded] > 0 } {
   unset_dont_touch $guarded

@@ -69,7 +69,12 @@ top-route: top-grt
 # at the head of each setup session (grt_repair.tcl), on the same route:
 # 703 pins over the slew limit at SS before, 174 after the four sessions,
 # setup at SS -4.8 ps and hold at FF +0.2 ps, 48,759 cells (48,568).
-TOP_GRT_REPAIR_STEPS ?= setup:slow hold:fast setup:slow hold:fast
+# A last session repairs hold at FF in the shift mode, which run top-43's
+# sign-off found short at 131 output ports (-11.5 ps at FF) and at the
+# coefficient banks' scan inputs: on that database it took the shift mode's
+# hold at FF from -24.7 to +0.2 ps with 10 buffers, and setup at SS stayed
+# at -4.8 ps; hold in the shift mode at SS was +9.5 ps before it.
+TOP_GRT_REPAIR_STEPS ?= setup:func:slow hold:func:fast setup:func:slow hold:func:fast hold:shift:fast
 
 top-grt-repair:
 	set -e; \
@@ -77,9 +82,9 @@ top-grt-repair:
 	  cp -p $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_global.odb; \
 	  in=$(TOP_RESULTS)/5_1_grt_global.odb; n=0; \
 	  for item in $(TOP_GRT_REPAIR_STEPS); do \
-	    step=$${item%%:*}; corner=$${item#*:}; n=$$((n + 1)); \
-	    name=5_1_$${n}_grt_$${step}_$${corner}; \
-	    GRT_REPAIR_STEP=$$step GRT_REPAIR_IN=$$in GRT_REPAIR_OUT=$(TOP_RESULTS)/$$name.odb \
+	    step=$${item%%:*}; rest=$${item#*:}; mode=$${rest%:*}; corner=$${rest#*:}; n=$$((n + 1)); \
+	    name=5_1_$${n}_grt_$${step}_$${mode}_$${corner}; \
+	    GRT_REPAIR_STEP=$$step GRT_REPAIR_MODE=$$mode GRT_REPAIR_IN=$$in GRT_REPAIR_OUT=$(TOP_RESULTS)/$$name.odb \
 	      GRT_REPAIR_GUARD=30 GRT_REPAIR_GUARD_FILE=$(TOP_RESULTS)/5_1_grt_setup_critical.txt \
 	      $(TOP_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/grt_repair.tcl \
 	      RUN_LOG_NAME_STEM=$$name; \
