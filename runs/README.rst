@@ -365,6 +365,17 @@ top-13 to top-16 built its clock tree on top-11's placement:
        path a clk to clk_div4 crossing whose launch clock stands 155 ps
        after its capture clock once routed (105 ps at the global route)
        (``top-43.rst``)
+   * - top-44
+     - top-43's global route again, the four sessions after it with the
+       design repair (92d9cb3), the detailed route at twelve threads
+       bounded at seven passes (5,009 violations), then make signoff on
+       d16614b
+     - -4.8 at the global route after the sessions, -98.8 at sign-off
+     - 28 at sign-off
+     - SIGNOFF OPEN; hold at FF -24.7 ps (28 endpoints), 900 slew pins at
+       SS (1,269), 90 lvs shorts; trials top-44b and top-44c, the
+       register tree's bands on trunks of their own, to the repair only
+       (``top-44.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -390,6 +401,9 @@ clock buffers, column 0's north window over lane B1, the top rebuilt from
 the RTL), ``top-39.rst`` (trunks to the lanes' clock pins, column 0's
 window by pin, the divided clocks balanced at one corner), ``top-43.rst``
 (the repair after the global route, the ECO of flavour swaps, and the
-routed top and its sign-off run, of this round),
+routed top and its sign-off run, of an earlier round), ``top-44.rst`` (the
+design repair after the global route, what top-43's routed top showed, the
+register tree's bands, and the routed top and its sign-off run, of this
+round),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
