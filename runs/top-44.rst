@@ -194,9 +194,11 @@ repair took the slew count down by 29% at SS, not to zero: the worst pins
 left are window drivers of columns 1 and 2 (``u_bcast1/_661_``,
 575.8 ps) and the detector's. The shift mode's output hold stayed short,
 since this route had no shift session after the global route (d16614b
-adds it). Hold at FF now fails on 28 endpoints, against 137, all of them
-the coefficient banks' own paths (``u_coef4/part_data[12]`` into
-``word_a[124]``).
+adds it). Hold at FF now fails on 28 endpoints, against 137; the seven paths
+that sign-off's report lists are lane A2's bank (``u_coef4/part_data[12]``
+into ``word_a[124]``, ``[108]`` and ``[109]``), the ports ``scan_out[3]``
+and ``[2]`` and two detector registers (-1.7 and -1.2 ps); the other 21
+were not read.
 
 What run top-43's routed top showed
 -----------------------------------
