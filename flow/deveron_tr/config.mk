@@ -174,8 +174,15 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/groute_post.tcl
 # The platform takes a quarter of every layer's tracks off the router's
 # count. Here M2 loses more, since the cells' pins are reached from it, and
 # M4 to M7, which the cells do not use, lose less (groute.tcl). On trial
-# top-36's tree the overflow fell from 4,543 to 3,156.
-export TOP_GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+# top-36's tree the overflow fell from 4,543 to 3,156. M7 keeps all its
+# tracks: over a lane it is the top's only layer, and it carries long
+# straight runs with vias only at their ends, in the channels. With 0.15 on
+# it, columns 1 and 2's window and the macros' write data filled M7 along
+# the lanes' edges, and the router stepped sideways over the lanes, where
+# no horizontal layer is free: on run top-44's tree (trial top-45b) the
+# overflow fell from 1,528 (M6 844) to 543 (M6 380); 742 of the 1,499 in
+# the first route's congestion report were such steps over lanes.
+export TOP_GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0
 # The route's own repair passes are left out: they read both corners in
 # one session. Sessions of one corner each repair after the global route
 # instead (make top-grt-repair, grt_repair.tcl).
