@@ -191,8 +191,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # after the global route dropped the congested routes (EST-0005, run top-19).
 export SKIP_ANTENNA_REPAIR = 1
 # On top-19 the overflow was lowest after 10 passes (22,763 in the report's
-# sum; 26,994 after 15), and later passes took up to 5 minutes each.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# sum; 26,994 after 15), and later passes took up to 5 minutes each. With
+# the overflow in hundreds the passes converge: on trial top-45b's tree and
+# settings, 30 passes took the overflow from 543 to 301 (the notch's corner
+# and column 1's west macros cleared), in 41 minutes at five threads
+# against 22.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The detailed router stops after its tenth pass, to bound the top's route
 # time (seven passes up to run top-34, which took 73 minutes at twelve
 # threads and ended at 7,612 violations, still falling). On top-19 the
