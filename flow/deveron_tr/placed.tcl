@@ -147,5 +147,114 @@ repair_design_helper
 repair_timing_helper -setup -skip_gate_cloning
 estimate_parasitics -placement
 
+# MACRO DATA DRIVERS
+# The gate that drives a macro's data or address pin alone stands where the
+# placement left it, often over the lane beside the macro, and its wire then
+# needs a horizontal run over the lane, where the top has no horizontal
+# layer, or along a full channel. Each such gate outside the macro's column
+# (the macro and the gap on its pin side) moves into it, keeping its height
+# and its order across the column, so that its wire drops straight onto the
+# pin over the macro on M5 and M7; the legalizer then finds it a site.
+# On run top-44's placement (trial top-45p) 360 gates moved, and the global
+# route's overflow fell from 543 to 404, setup at SS after the tree's
+# repair -8.5 ps (-7.8 ps before).
+proc top_macro_drivers_to_columns { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr { round(3.0 * $dbu) }]
+  set margin [expr { round(0.5 * $dbu) }]
+  set moved 0
+  set macros 0
+  foreach inst [$block getInsts] {
+    if { ![string match fakeram* [[$inst getMaster] getName]] } {
+      continue
+    }
+    incr macros
+    set box [$inst getBBox]
+    set pin_x [[[$inst findITerm {wd_in[0]}] getBBox] xMin]
+    if { abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) } {
+      set x0 [expr { [$box xMin] - $gap }]
+      set x1 [$box xMax]
+    } else {
+      set x0 [$box xMin]
+      set x1 [expr { [$box xMax] + $gap }]
+    }
+    set outside {}
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if { ![string match wd_in* $name] && ![string match addr_in* $name] } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net == "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0 } {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if { ![$driver isOutputSignal] } {
+          continue
+        }
+        set cell [$driver getInst]
+        if { [$cell getPlacementStatus] != "PLACED" } {
+          continue
+        }
+        lassign [$cell getLocation] x y
+        if { $x < $x0 || $x + [[$cell getMaster] getWidth] > $x1 } {
+          lappend outside [list $x $y $cell]
+        }
+      }
+    }
+    set count [llength $outside]
+    set i 0
+    foreach entry [lsort -integer -index 0 $outside] {
+      lassign $entry x y cell
+      set span [expr { $x1 - $x0 - 2 * $margin - [[$cell getMaster] getWidth] }]
+      $cell setLocation [expr { $x0 + $margin + round(($i + 0.5) * $span / double($count)) }] $y
+      incr i
+      incr moved
+    }
+  }
+  utl::info FLW 962 "$moved drivers of $macros macros' data and address pins moved into their macro columns"
+}
+top_macro_drivers_to_columns
+
+# COLUMN 0'S WINDOW REGISTERS
+# Each of column 0's window registers stands over its bit's pins: lanes A0
+# and B0 face each other across the upper channel with their window pins in
+# bit order at the same x. Placed by the pull of their inputs, a third of
+# them stood east of the lanes, over the macro column, and their outputs ran
+# back west along the channel to the pins, and the north bits, which drop
+# from the strip above their pins, stepped over lane B0 to reach them.
+# With the drivers above and 30 router passes, on run top-44's placement
+# (trial top-45r), the overflow fell from 301 to 110, and setup at SS after
+# the tree's repair was +0.3 ps.
+proc top_column0_window_registers { } {
+  set block [ord::get_db_block]
+  set lane [$block findInst u_lane5]
+  set moved 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^u_bcast0/window_o\\?\[(\d+)\\?\]} [$inst getName] -> bit] } {
+      continue
+    }
+    set pin [$lane findITerm "bcast_i\[$bit\]"]
+    if { $pin == "NULL" } {
+      utl::error FLW 963 "lane B0 has no window pin bcast_i\[$bit\]"
+    }
+    incr count
+    set box [$pin getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2 }]
+    lassign [$inst getLocation] x0 y0
+    if { $x != $x0 } {
+      $inst setLocation $x $y0
+      incr moved
+    }
+  }
+  if { $count != 384 } {
+    utl::error FLW 964 "column 0's bank has $count window registers, expected 384"
+  }
+  utl::info FLW 965 "$moved of column 0's 384 window registers moved over their pins"
+}
+top_column0_window_registers
+
 # Port buffers and repair cells added since the grid get their supplies.
 global_connect
