@@ -113,6 +113,11 @@ this table; one marked "planned" does not exist yet, and one marked
        now stands in the spine).
        Most of the 231,547 of the earlier trials came from the router's view
        of the lanes (``runs/top-18.rst``).
+       Trial top-45r (``runs/top-45.rst``) left 110 on run top-44's
+       placement, with M7 at its full tracks in the router's count, 30
+       router passes, and the macros' data drivers and column 0's window
+       registers over their pins (1,528 in the routes of runs top-43 and
+       top-44); the route still fails.
    * - 7
      - The stage budgets had been made with fast-corner flop numbers. At SS
        an RVT scan flop needs 91 ps from clock to output and 36 ps of setup.

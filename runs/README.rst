@@ -376,6 +376,16 @@ top-13 to top-16 built its clock tree on top-11's placement:
        SS (1,269), 90 lvs shorts; trials top-44b and top-44c, the
        register tree's bands on trunks of their own, to the repair only
        (``top-44.rst``)
+   * - top-45
+     - trials to the global route on top-44's placement (top-45a to
+       top-45r): M7 at its full tracks (d300692), 30 router passes
+       (61da8d6), the macros' data drivers and column 0's window
+       registers over their pins (6fcda25)
+     - +0.3 after the tree's repair, -1.6 at the global route after the
+       sessions (top-45r)
+     - 0 after the tree's repair (top-45r)
+     - global route overflow 110 in top-45r (1,528 in top-45a, as
+       top-42g), not routed in detail (``top-45.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -404,6 +414,7 @@ window by pin, the divided clocks balanced at one corner), ``top-43.rst``
 routed top and its sign-off run, of an earlier round), ``top-44.rst`` (the
 design repair after the global route, what top-43's routed top showed, the
 register tree's bands, and the routed top and its sign-off run, of this
-round),
+round), ``top-45.rst`` (the global route's overflow from 1,528 to
+110),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
