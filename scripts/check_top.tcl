@@ -180,14 +180,21 @@ foreach {name place} $tiles {
 judge [expr {![llength $wrong]}] \
   "orientations of [dict size $lanes] lanes and [dict size $macros] macros: [llength $wrong] wrong[some $wrong]"
 
-# Columns start at multiples of the pitch. place_macro moves a lane by less
-# than a site to put its pins on their tracks.
+# Columns start at multiples of the pitch, or up to four sites west of one,
+# where the floorplan moves a tile off the global route's cell boundary.
+# place_macro moves a lane by less than a site to put its pins on their
+# tracks.
 set columns {}
 set column_misses 0
 for {set column 0} {$column < 3} {incr column} {
   set xs [lsort -unique -real [expr {[dict exists $origins $column] ? [dict get $origins $column] : {}}]]
   lappend columns [join $xs /]
-  if {[llength $xs] != 1 || abs([lindex $xs 0] - $column * $pitch) > 0.001} {
+  if {[llength $xs] != 1} {
+    incr column_misses
+    continue
+  }
+  set shift [expr {$column * $pitch - [lindex $xs 0]}]
+  if {$shift < -0.001 || $shift > 4 * $site_w + 0.001} {
     incr column_misses
   }
 }
