@@ -193,13 +193,22 @@ proc box_width { area height {own_growth ""} } {
   return [expr { (($width + $site_w - 1) / $site_w) * $site_w }]
 }
 
-# The detector and the ring node take the strip's whole width. A box sized
-# for their synthesized area (0.4 to 208.3 um) held 1,332 um2 of placed cells
-# in 2,413 um2 of free area (GPL-1004 in run top-28), 56% before any repair,
-# against the placer's target of 60%; the repairs then took its 10 um bins
-# over lane B1's bank A to 98%.
-set north_x0 0
-set north_w $die_w
+# The detector and the ring node take the strip from column 0's east macro
+# to the die's east edge. A box sized for their synthesized area (0.4 to
+# 208.3 um) held 1,332 um2 of placed cells in 2,413 um2 of free area
+# (GPL-1004 in run top-28), 56% before any repair, against the placer's
+# target of 60%; the repairs then took its 10 um bins over lane B1's bank A
+# to 98%. Over the strip's whole width (runs top-36 to top-47) the detector
+# spread over column 0 too, and where the global route's guides cross
+# x = 82 um, at lane B0's east edge, 242 of the strip's 628 nets were its
+# own, against 187 of column 0's window (run top-46): every route into
+# column 0 from the east passes the upper channel or the strip there, and
+# both were full. Started at the macro, the box is 226 um wide, and the
+# overflow over A0's and B0's east edges fell from 73 to 14 on run top-46's
+# floorplan (trial top-46a) and from 167 to 13 on run top-47's (run
+# top-48, whose whole route fell from 226 to 95).
+set north_x0 [expr { (($ram_w + 2 * $gap + $lane_w) / $site_w) * $site_w }]
+set north_w [expr { $die_w - $north_x0 }]
 # Column 0's broadcast bank stands in the channel between A0 and B0, whose
 # window pins both face it. Placed by the pull of its inputs, it stood in
 # column 1's lower channel, and its outputs crossed the lanes and the notch,
