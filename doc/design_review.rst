@@ -117,7 +117,10 @@ this table; one marked "planned" does not exist yet, and one marked
        placement, with M7 at its full tracks in the router's count, 30
        router passes, and the macros' data drivers and column 0's window
        registers over their pins (1,528 in the routes of runs top-43 and
-       top-44); the route still fails.
+       top-44), and run top-46 gave the same from an empty build folder.
+       With column 2's tile off the global router's cell boundary and the
+       frame detector out of column 0's part of the north strip, run
+       top-48 left 95 (``runs/top-46.rst``); the route still fails.
    * - 7
      - The stage budgets had been made with fast-corner flop numbers. At SS
        an RVT scan flop needs 91 ps from clock to output and 36 ps of setup.

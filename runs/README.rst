@@ -386,6 +386,20 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - 0 after the tree's repair (top-45r)
      - global route overflow 110 in top-45r (1,528 in top-45a, as
        top-42g), not routed in detail (``top-45.rst``)
+   * - top-46 to top-48
+     - the flow of 0e2fc52 from an empty build folder to the global route
+       and its repair (top-46); column 2's tile off the router's cell
+       boundary (top-47, from the macro placement); the detector's region
+       from column 0's east macro (top-48, from the placement, in a folder
+       of its own); trials top-46a to top-46c and top-47c
+     - +0.3 (top-46), -1.3 (top-47) and -65.6 (top-48) after the tree's
+       repair; -1.6 (top-46), -97.1 (top-47) and -71.7 (top-48) at the
+       global route after the sessions
+     - after the tree's repair 0 (top-46), 1 (top-47), not counted
+       (top-48, TNS -333.4)
+     - global route overflow 110, 226 and 95; the lane's sign-off passes
+       from the empty folder with the same figures; not routed in detail
+       (``top-46.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -415,6 +429,7 @@ routed top and its sign-off run, of an earlier round), ``top-44.rst`` (the
 design repair after the global route, what top-43's routed top showed, the
 register tree's bands, and the routed top and its sign-off run, of this
 round), ``top-45.rst`` (the global route's overflow from 1,528 to
-110),
+110), ``top-46.rst`` (the flow from an empty build folder, column 2's
+tile and the detector's strip),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
