@@ -201,6 +201,19 @@ figure was not traced.
 What is left
 ------------
 
+Over column 1's west macro in row A and in the lower channel at its
+west end, the nets of run top-48's boxes are mostly repair wires that
+hop to the lower channel at x 104 to 113 um and come back: lane A0's
+bank writes its east macro (``u_coef2/u_ram_b``, x 86.7 to 103.4 um,
+y 128.5 to 212.5 um) from the upper channel, the macro's pins run down
+its west edge to y 128.5 um, and the macro stands on the notch, so the
+nearest rows to its lower pins lie east of the notch. ``wd_in[119]`` at
+y 139.0 um, for one, is driven from the upper channel through a buffer
+at (106.0, 126.4) um. Repair wires of lane B0's bank and of other nets
+into column 0's upper channel, the detector's wires to the hub, and
+column 0's north window bits, which climb there by design, share the
+place.
+
 95 overflow against none, in three places: column 0's entrance (13),
 column 1's lower channel and S1's east edge (22), and column 1's west
 macro column in row A (17). Runs top-46 to top-48 show that each of them
