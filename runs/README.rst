@@ -391,7 +391,7 @@ top-13 to top-16 built its clock tree on top-11's placement:
        and its repair (top-46); column 2's tile off the router's cell
        boundary (top-47, from the macro placement); the detector's region
        from column 0's east macro (top-48, from the placement, in a folder
-       of its own); trials top-46a to top-46c and top-47c
+       of its own); trials top-46a to top-46c, top-47c and top-48e
      - +0.3 (top-46), -1.3 (top-47) and -65.6 (top-48) after the tree's
        repair; -1.6 (top-46), -97.1 (top-47) and -71.7 (top-48) at the
        global route after the sessions

@@ -214,6 +214,14 @@ into column 0's upper channel, the detector's wires to the hub, and
 column 0's north window bits, which climb there by design, share the
 place.
 
+Trial top-48e, on top-47's floorplan with the flow at f3980f1, took the
+gates that drive a macro's pin from the notch's height to the macro's
+north end, so that lane A0's bank drives its notch-side macros from the
+upper channel (12 gates moved so): setup at SS after the tree's repair
+-9.8 ps (top-48: -65.6 ps), but global route overflow 172, 71 of it
+vertical on M5, most again over lane S1's east edge and column 1's west
+side. Not taken.
+
 95 overflow against none, in three places: column 0's entrance (13),
 column 1's lower channel and S1's east edge (22), and column 1's west
 macro column in row A (17). Runs top-46 to top-48 show that each of them
