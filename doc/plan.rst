@@ -387,6 +387,11 @@ The lane is 312 rows high (84.24 um), the first row count above the macro's
 * A tile is 16.72 + 3 + 82.5 + 3 + 16.72 = 121.94 um wide.
 * The column pitch is 121.94 + 1 = 122.94 um. The extra 1 um separates the
   back-to-back macros of neighbouring tiles.
+* In the built floorplan (lane 63.936 um wide, pitch 104.376 um) column 2's
+  tile stands one placement site, 54 nm, west of its place on the pitch,
+  so that its lanes' east edges end short of a cell boundary of the global
+  router (``macros.tcl``, run top-47 in ``runs/top-46.rst``); the gap
+  between columns 1 and 2 is 0.946 um.
 * The die is 2 x 122.94 + 121.94 = 367.82 um wide.
 * The die is 32 + 3 x 84.24 + 2 x 12 + 12 = 320.72 um high (spine, three
   rows, two channels, north strip).
