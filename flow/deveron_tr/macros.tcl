@@ -23,9 +23,8 @@ proc place_locked { inst x y orient } {
 # (run top-46: 17 overflow at column 2's east edges, none at columns 0 and
 # 1, whose edges end 126 and 36 nm short of a boundary; run top-47, with
 # column 2 54 nm further west: none at any lane's east edge but column
-# 0's). Such a column's
-# tile, its lanes and macros, moves west a placement site at a time until
-# the edge ends short of the boundary.
+# 0's). Such a column's tile, its lanes and macros, moves west a placement
+# site at a time until the edge ends short of the boundary.
 set gcell [expr { round(0.57 * $dbu) }]
 array set column_shift {0 0 1 0 2 0}
 foreach k [lsort [array names tile]] {

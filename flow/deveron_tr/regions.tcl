@@ -205,8 +205,9 @@ proc box_width { area height {own_growth ""} } {
 # column 0 from the east passes the upper channel or the strip there, and
 # both were full. Started at the macro, the box is 226 um wide, and the
 # overflow over A0's and B0's east edges fell from 73 to 14 on run top-46's
-# floorplan (trial top-46a) and from 167 to 13 on run top-47's (run
-# top-48, whose whole route fell from 226 to 95).
+# floorplan (trial top-46a, whose whole route rose from 110 to 132 as lane
+# S1's east edge and the lower channel beside A1 filled) and from 167 to 13
+# on run top-47's (run top-48, whose whole route fell from 226 to 95).
 set north_x0 [expr { (($ram_w + 2 * $gap + $lane_w) / $site_w) * $site_w }]
 set north_w [expr { $die_w - $north_x0 }]
 # Column 0's broadcast bank stands in the channel between A0 and B0, whose
