@@ -98,10 +98,15 @@ every reset, and the divider keeps counting.
 When ``rst_n`` rises between two ``clk`` edges, the block leaves reset at the
 second edge after that. Samples on the port in the cycles up to and including
 that edge are ignored; the first cycle whose samples are taken is the one
-after it. The symbol port shows count 0 and zero data from the first
-``clk_div2`` edge in reset until symbols arrive. The framer port shows its
-reset values from the first ``clk_div4`` edge in reset, and a pilot request is
-taken from the second ``clk_div4`` edge after the block leaves reset.
+after it. A divided clock takes the reset at each of its edges in reset or,
+when a reset holds none of them (a pulse of two or three ``clk`` edges can
+miss ``clk_div4``, and a pulse during a stretch either clock), at its first
+edge after the block leaves reset. Until then the ``clk`` domain acts on
+nothing from that clock's domain. The symbol port shows count 0 and zero data
+from the first ``clk_div2`` edge that takes the reset until symbols arrive.
+The framer port shows its reset values from the first ``clk_div4`` edge that
+takes the reset, and a pilot request is taken from the second ``clk_div4``
+edge after the last one that takes it.
 
 ``ring_rst_n`` resets the ring node alone. From the first ``ring_clk`` edge
 after it falls until the release, the ring port forwards nothing

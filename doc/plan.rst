@@ -214,9 +214,14 @@ Resets
 ------
 
 * ``rst_n`` passes a two-flop synchronizer in ``clk`` at the hub, which
-  asserts asynchronously. The top's ``clk``, ``clk_div2`` and ``clk_div4``
-  flops take its output as a synchronous reset. Every divided edge is also a
-  ``clk`` edge, so that net is timed as data against all three clocks.
+  asserts asynchronously. The top's ``clk`` flops take its output as a
+  synchronous reset. The ``clk_div2`` and ``clk_div4`` flops take it through
+  the clock unit's divided resets, which hold a divided domain in reset up to
+  its first edge after the release when none of its edges fell in reset.
+  Until then the detector's request judge, correction request and capture
+  acknowledge, and the compactor's count of lost words, are masked. Every divided
+  edge is also a ``clk`` edge, so these nets are timed as data against all
+  three clocks.
 * The lanes take ``rst_n`` as a synchronous input, registered once at the hub
   and timed like any other lane input. It clears the lane's valid bits.
 * ``ring_rst_n`` passes a two-flop synchronizer in ``ring_clk``, whose output

@@ -13,6 +13,8 @@ module clk_unit (
   output logic       rst_sync_n,
   output logic       ring_rst_sync_n,
   output logic       ring_rst_clk_n,
+  output logic       div2_rst_n,
+  output logic       div4_rst_n,
   output logic [1:0] div_cnt,
   output logic       div2_edge,
   output logic       div4_edge,
@@ -35,6 +37,10 @@ module clk_unit (
   logic [1:0] stretch_len_now;
   logic       holding;
   logic       stretch_start;
+  logic       div2_seen;          // a clk_div2 edge fell in this reset
+  logic       div4_seen;
+  logic       div2_owed;          // the reset ended before a clk_div2 edge saw it
+  logic       div4_owed;
 
   // CLOCK GATES
   clock_gate u_gate_clk (
@@ -88,6 +94,21 @@ module clk_unit (
     .d   (ring_rst_sync_n),
     .q   (ring_rst_clk_n)
   );
+
+  // DIVIDED CLOCK RESETS
+  // A reset that holds no edge of a divided clock goes on in that domain up
+  // to and including its first edge after the release. The enables name the
+  // edge that ends the current cycle, as at the clock gates. Test mode
+  // passes rst_sync_n, which then follows the reset port.
+  always_ff @(posedge clk_g) begin
+    div2_seen <= ~rst_sync_n & (div2_seen | div2_edge);
+    div4_seen <= ~rst_sync_n & (div4_seen | div4_edge);
+    div2_owed <= rst_sync_n ? div2_owed & ~div2_edge : ~(div2_seen | div2_edge);
+    div4_owed <= rst_sync_n ? div4_owed & ~div4_edge : ~(div4_seen | div4_edge);
+  end
+
+  assign div2_rst_n = rst_sync_n & (~div2_owed | test_mode);
+  assign div4_rst_n = rst_sync_n & (~div4_owed | test_mode);
 
   // SYNC INPUT
   // A correction lasts until the edge at which the counter leaves its held

@@ -5,7 +5,9 @@ module compactor
   input  logic                   clk,            // clk_g
   input  logic                   clk_div2,
   input  logic                   clk_div4,
-  input  logic                   rst_n,
+  input  logic                   rst_n,          // clk domain
+  input  logic                   div2_rst_n,     // clk_div2 domain
+  input  logic                   div4_rst_n,     // clk_div4 domain
   input  logic [LANES-1:0][31:0] lane_sym,
   input  logic [LANES-1:0][1:0]  lane_sym_valid,
   input  logic                   stretch_word,
@@ -38,14 +40,15 @@ module compactor
   logic [15:0]                 drop_total;
 
   // STAGE 1
+  // The lanes' output registers clear at the clk_div2 edge in reset, so at
+  // that edge they still hold the symbols of before it. The data register
+  // clears with the valid one, since the packing does not mask.
   always_ff @(posedge clk_div2) begin
-    sym_q <= lane_sym;
-  end
-
-  always_ff @(posedge clk_div2) begin
-    if (!rst_n) begin
+    if (!div2_rst_n) begin
+      sym_q <= '0;
       valid_q <= '0;
     end else begin
+      sym_q <= lane_sym;
       valid_q <= lane_sym_valid;
     end
   end
@@ -103,7 +106,7 @@ module compactor
   // The word launched where a whole-counter hold starts carries nothing, so a
   // neighbour that samples it twice takes nothing twice.
   always_ff @(posedge clk_div2) begin
-    if (!rst_n | stretch_word) begin
+    if (!div2_rst_n | stretch_word) begin
       sym_data_o <= '0;
       sym_count_o <= '0;
     end else begin
@@ -128,7 +131,8 @@ module compactor
   end
 
   assign lost_held = (~div2_edge_q & ~div2_edge) ? 5'(result_count_q) : 5'd0;
-  assign lost_word = stretch_word ? word_count : 5'd0;
+  // Until the clk_div2 domain has seen the reset, word_count is from before it.
+  assign lost_word = (stretch_word & div2_rst_n) ? word_count : 5'd0;
   assign drop_sum = 17'(drop_total) + 17'(lost_held) + 17'(lost_word);
 
   always_ff @(posedge clk) begin
@@ -140,7 +144,7 @@ module compactor
   end
 
   always_ff @(posedge clk_div4) begin
-    if (!rst_n) begin
+    if (!div4_rst_n) begin
       frm_drop_o <= 1'b0;
       frm_drop_count_o <= '0;
     end else begin

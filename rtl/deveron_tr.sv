@@ -44,6 +44,8 @@ module deveron_tr
   logic                   rst_sync_n;
   logic                   ring_rst_sync_n;
   logic                   ring_rst_clk_n;
+  logic                   div2_rst_n;
+  logic                   div4_rst_n;
   logic [1:0]             div_cnt;
   logic                   div2_edge;
   logic                   stretch_word;
@@ -125,6 +127,8 @@ module deveron_tr
     .rst_sync_n      (rst_sync_n),
     .ring_rst_sync_n (ring_rst_sync_n),
     .ring_rst_clk_n  (ring_rst_clk_n),
+    .div2_rst_n      (div2_rst_n),
+    .div4_rst_n      (div4_rst_n),
     .div_cnt         (div_cnt),
     .div2_edge       (div2_edge),
     .div4_edge       (),
@@ -554,6 +558,8 @@ module deveron_tr
     .clk_div2         (clk_div2),
     .clk_div4         (clk_div4),
     .rst_n            (rst_sync_n),
+    .div2_rst_n       (div2_rst_n),
+    .div4_rst_n       (div4_rst_n),
     .lane_sym         (lane_sym),
     .lane_sym_valid   (lane_sym_valid),
     .stretch_word     (stretch_word),
@@ -585,6 +591,7 @@ module deveron_tr
     .clk               (clk_g),
     .clk_div4          (clk_div4),
     .rst_n             (rst_sync_n),
+    .div4_rst_n        (div4_rst_n),
     .stretch_frm       (stretch_frm),
     .frm_pilot_req_i   (frm_pilot_req_i),
     .frm_pilot_idx_i   (frm_pilot_idx_i),

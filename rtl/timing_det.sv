@@ -2,7 +2,8 @@
 module timing_det (
   input  logic         clk,
   input  logic         clk_div4,
-  input  logic         rst_n,
+  input  logic         rst_n,             // clk domain
+  input  logic         div4_rst_n,        // clk_div4 domain
   input  logic         stretch_frm,
   input  logic         frm_pilot_req_i,
   input  logic [15:0]  frm_pilot_idx_i,
@@ -60,7 +61,7 @@ module timing_det (
   logic        busy;
 
   always_ff @(posedge clk_div4) begin
-    if (!rst_n) begin
+    if (!div4_rst_n) begin
       framer_ready <= 1'b0;
       request <= 1'b0;
       request_idx <= 16'd0;
@@ -85,6 +86,15 @@ module timing_det (
 
   assign frm_restart_o = restart;
 
+  // Until the clk_div4 domain has seen a reset, its registers hold what they
+  // held before it, and the clk domain must not act on them: no request is
+  // judged, and no correction or acknowledge leaves.
+  logic        corr_req_q;
+  logic        done_ack_q;
+
+  assign corr_req = corr_req_q & div4_rst_n;
+  assign done_ack = done_ack_q & div4_rst_n;
+
   // REQUEST JUDGE
   // arm leaves in the judging cycle itself, so that symbol P = sym_idx can
   // still be hit there. A request that meets the commit pulse is refused as
@@ -101,7 +111,7 @@ module timing_det (
 
   assign current = epoch == epoch_seen;
   assign in_progress = armed | capture_busy | corr_pending | ((running | due | corr_req) & current);
-  assign judge = request & (tick != tick_seen);
+  assign judge = request & (tick != tick_seen) & div4_rst_n;
   assign passed = request_idx[15] ^ sym_idx[15] ^ !at_or_after(request_idx[14:0], sym_idx[14:0]);
   assign refuse_busy = in_progress | commit;
   assign arm = judge & !restart & !refuse_busy & !passed;
@@ -148,25 +158,25 @@ module timing_det (
   assign rel = {1'b0, count} - {1'b0, steps};
 
   always_ff @(posedge clk_div4) begin
-    if (!rst_n) begin
+    if (!div4_rst_n) begin
       running <= 1'b0;
       due <= 1'b0;
       count <= 9'd0;
-      done_ack <= 1'b0;
+      done_ack_q <= 1'b0;
       frm_est_valid_o <= 1'b0;
       frm_est_o <= 8'd0;
-      corr_req <= 1'b0;
+      corr_req_q <= 1'b0;
     end else begin
       frm_est_valid_o <= 1'b0;
-      corr_req <= 1'b0;
-      done_ack <= 1'b0;
+      corr_req_q <= 1'b0;
+      done_ack_q <= 1'b0;
       if (abort) begin
         running <= 1'b0;
         due <= 1'b0;
       end else if (begin_estimate) begin
         running <= 1'b1;
         count <= 9'd0;
-        done_ack <= 1'b1;
+        done_ack_q <= 1'b1;
       end else if (running && rel != LAUNCH_AT) begin
         count <= count + 9'd1;
       end else if (running || due) begin
@@ -175,7 +185,7 @@ module timing_det (
         if (!stretch_frm) begin
           frm_est_valid_o <= 1'b1;
           frm_est_o <= {estimate[6], estimate};
-          corr_req <= 1'b1;
+          corr_req_q <= 1'b1;
         end
       end
     end
@@ -192,7 +202,7 @@ module timing_det (
   // These two set the launch count, which is compared in the first cycle
   // already, so they must not start unknown.
   always_ff @(posedge clk_div4) begin
-    if (!rst_n) begin
+    if (!div4_rst_n) begin
       interp_on <= 1'b0;
       rows_used <= 5'd0;
     end else if (first) begin
@@ -411,7 +421,7 @@ module timing_det (
   assign magnitude = (win_re[32:12] ^ {21{win_re[32]}}) | (win_im[32:12] ^ {21{win_im[32]}});
 
   always_ff @(posedge clk_div4) begin
-    if (!rst_n) begin
+    if (!div4_rst_n) begin
       x_valid <= 1'b0;
       p_valid <= 1'b0;
       y_go <= 1'b0;
@@ -516,7 +526,7 @@ module timing_det (
   // cycle ahead of corr_req, so that the phase controller can add it to its
   // steps before the cycle that applies it. It holds until the next estimate.
   always_ff @(posedge clk_div4) begin
-    if (!rst_n) begin
+    if (!div4_rst_n) begin
       corr_val <= 24'd0;
     end else if (running && rel == SCALE_LAST) begin
       corr_val <= partial[24:1];
