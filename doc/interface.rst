@@ -74,12 +74,14 @@ dividers, and ``div_sync_i`` aligns ours to them. ``div_sync_i`` is sampled on
   whole-counter hold carries a count of zero and zero data, so that a
   neighbour that samples it twice takes nothing twice. The framer port
   likewise launches no valid flag at the ``clk_div4`` edge that starts either
-  kind of stretch; a flag due there is launched at the next ``clk_div4`` edge.
+  kind of stretch; a flag due there is launched at the next ``clk_div4`` edge,
+  and its correction is loaded one ``clk`` edge after that.
   Every symbol lost in this way, in the zeroed word or in the held cycles, is
   counted in ``frm_drop_count_o`` and sets ``frm_drop_o``.
 * A ``div_sync_i`` that arrives while a correction is waiting or in progress
-  is ignored. A correction is in progress up to and including the edge at
-  which the counter leaves its held value.
+  is ignored. A correction is in progress up to and including the edge that
+  ends its last cycle with ``cnt`` at 0. ``rst_n`` leaves a waiting or running
+  correction as it is, and a ``div_sync_i`` in reset ends it.
 
 In test mode every divided clock is ``clk`` itself.
 
@@ -92,8 +94,9 @@ and released through a two-flip-flop synchronizer in its own clock.
 ``rst_n`` resets the ``clk``, ``clk_div2`` and ``clk_div4`` domains: the
 position, the symbol index, the settings registers (to the values below), the
 pilot and detector state, the pending correction, the sample window (to
-zero), the lanes' valid bits, the compactor and the drop count. It sets the restart flag. Macro contents survive
-every reset, and the divider keeps counting.
+zero), the lanes' valid bits, the compactor and the drop count. It sets the
+restart flag. Macro contents and the coefficient write registers survive every
+reset, and the divider keeps counting.
 
 When ``rst_n`` rises between two ``clk`` edges, the block leaves reset at the
 second edge after that. Samples on the port in the cycles up to and including
@@ -104,9 +107,10 @@ miss ``clk_div4``, and a pulse during a stretch either clock), at its first
 edge after the block leaves reset. Until then the ``clk`` domain acts on
 nothing from that clock's domain. The symbol port shows count 0 and zero data
 from the first ``clk_div2`` edge that takes the reset until symbols arrive.
-The framer port shows its reset values from the first ``clk_div4`` edge that
-takes the reset, and a pilot request is taken from the second ``clk_div4``
-edge after the last one that takes it.
+The framer port shows its reset values (``frm_restart_o`` 1, every other
+output 0) from the first ``clk_div4`` edge that takes the reset, and a pilot
+request is taken from the second ``clk_div4`` edge after the last one that
+takes it.
 
 ``ring_rst_n`` resets the ring node alone. From the first ``ring_clk`` edge
 after it falls until the release, the ring port forwards nothing
@@ -207,7 +211,9 @@ Top ports
      - out
      - 16
      - ``clk_div4``
-     - index of the next symbol that the phase controller will issue
+     - index of the next symbol that the phase controller will issue, as it
+       stands in the ``clk`` cycle that ends at the ``clk_div4`` edge that
+       launches it
    * - ``frm_restart_o``
      - out
      - 1
@@ -410,7 +416,9 @@ that edge:
    * - the restart flag is set
      - refused
      - bit 3
-   * - a capture, an estimate or a correction is still in progress
+   * - a capture, an estimate or a correction is still in progress (a
+       correction applied in the judging cycle counts), or settings were
+       committed at the edge that sampled the request
      - refused
      - bit 2
    * - ``(P - S) mod 2**16`` is ``2**15`` or more (the index has passed)
@@ -464,7 +472,9 @@ in progress and a pending correction, and clears the busy bit. A correction
 that the phase controller has not applied by the first cycle under the new
 settings is discarded, even where it would have been applied in that cycle.
 An estimate flag launched at the commit's own ``clk_div4`` edge still
-appears on ``frm_est_valid_o``.
+appears on ``frm_est_valid_o``. A commit at any ``clk`` edge from the
+estimate's last ``clk_div4`` edge up to the edge before a flag that a stretch
+has postponed discards that flag and its correction.
 
 Restart flag
 ~~~~~~~~~~~~
@@ -503,13 +513,16 @@ node with one cycle of delay. A frame is three words: a header, which has
      - 15:0
      - write data, or read data on the way out
 
-Each node forwards a header with its hop count less one. The node that
-receives a hop count of 0 takes the frame. A read returns the ring status
-register in place of the data word. A write is latched and handed to the
-``clk`` domain; the frame is forwarded unchanged. A write that arrives while
-the previous one has not been acknowledged is dropped and sets the overrun
-bit. A header inside a frame starts a new frame. Words outside frames pass
-through unchanged.
+Each node forwards every header with its hop count less one, modulo 256 (0
+becomes 0xFF). The node that receives a hop count of 0 takes the frame. A
+read returns the ring status register in place of the data word. A write is
+latched and handed to the ``clk`` domain, and its address and data words are
+forwarded unchanged. A write that arrives while the previous one has not been
+acknowledged is dropped and sets the overrun bit. At the rated clocks a write
+is acknowledged within three ``ring_clk`` cycles of its data word, so write
+frames to one node need at least one word between them. Sent back to back,
+every second one is dropped. A header inside a frame starts a new frame.
+Words outside frames pass through unchanged.
 
 Ring status register
 ~~~~~~~~~~~~~~~~~~~~
@@ -523,7 +536,8 @@ Ring status register
    * - 1:0
      - ``RESULT``
      - last write: 0 done, 1 refused in reset, 2 refused to the active bank,
-       3 refused as a bad address or ratio
+       3 refused as a bad address or ratio. A dropped write leaves it as it
+       is.
    * - 2
      - ``BUSY``
      - a write is on its way to the ``clk`` domain
@@ -606,7 +620,8 @@ committed have no effect.
 
 The ratio is ``r * 2**20``: 0x124925 for 8/7 and 0x200000 for 2.
 ``INV_RATIO`` is ``round(2**16 / r)``, and ``INTERP`` must be set above a
-ratio of 1.8. ``ROWS`` is ``floor(48 r / 8)``.
+ratio of 1.8. Software sets ``ROWS`` to ``floor(48 r / 8)``. The reset value
+7 is one row more at 8/7.
 
 A ``BANK_SEL`` write whose shadow ratio lies outside 0x124925 to 0x200000, or
 whose ``ROWS`` is 0 or above 16, is refused with result 3 and commits nothing.

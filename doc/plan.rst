@@ -225,12 +225,12 @@ Resets
 * The lanes take ``rst_n`` as a synchronous input, registered once at the hub
   and timed like any other lane input. It clears the lane's valid bits.
 * ``ring_rst_n`` passes a two-flop synchronizer in ``ring_clk``, whose output
-  resets the ring node's flops asynchronously. The clock unit takes a second
+  resets the ring node's flops synchronously. The clock unit takes a second
   copy from that output into ``clk`` through a plain two-flop synchronizer,
   so the copy changes only on ``clk`` edges, falling as well as rising (see
   Design rules).
-* The divider counter, the macro contents, the window, the lane data
-  registers and the ring node's held write address and data have no reset.
+* The divider counter, the macro contents, the lane data registers and the
+  ring node's held write address and data have no reset.
   ``div_sync_i`` loads the counter while ``rst_n`` is low, and the four-state
   reset simulation pulses it once during reset.
 

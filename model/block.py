@@ -173,6 +173,7 @@ class Block:
         self.correction = None
 
         # pilot and detector
+        self.commit_cycle = None     # cycle after the last commit
         self.restart = True
         self.status = 0
         self.framer_edges = 0
@@ -197,7 +198,7 @@ class Block:
         result, committed = self.registers.write(address, data)
         if committed is not None:
             self.settings_queue.append((self.cycle + 2, committed))
-            self.discard_pilot()
+            self.commit_cycle = self.cycle + 1
         return result
 
     def discard_pilot(self):
@@ -223,6 +224,14 @@ class Block:
             self.request = None
 
         self.phase_control()
+
+        # The cycle after a commit still issues symbols under the old settings
+        # and applies a correction due in it. The pilot state is dropped at its
+        # end, before the clk_div4 edge there, so that a flag launched at the
+        # commit's own edge still appears but its correction never loads.
+        if t == self.commit_cycle:
+            self.discard_pilot()
+
         self.detector_edges()
 
         # sample register
@@ -248,7 +257,7 @@ class Block:
         if self.restart:
             outcome = 'restart'
             self.status = (self.status & STATUS_BUSY) | STATUS_RESTART
-        elif self.state != 'idle':
+        elif self.state != 'idle' or self.cycle == self.commit_cycle:
             outcome = 'busy'
             self.status = (self.status & STATUS_BUSY) | STATUS_REFUSED_BUSY
         elif ahead >= 0x8000:

@@ -46,7 +46,7 @@ reason = "ring_rst_n is asserted asynchronously and released through its own syn
 [[crossing]]
 scheme = "reset"
 from = ["u_clk.u_ring_rst_sync.stable"]
-reason = "the clk side keeps a copy of the ring reset, asserted asynchronously and released through a clk synchronizer, so that it follows the request toggle and writes nothing while the ring is in reset (Deveron-TR interface specification, Ring)"
+reason = "the clk side keeps a copy of the ring reset through a plain two-flop clk synchronizer, fed through the reset synchronizer's test bypass, which is static in function. The copy asserts and releases on clk edges, and the request toggle passes one flop more, so the copy is always seen first. While the copy is asserted the clk side follows the request toggle and writes nothing (Deveron-TR interface specification, Ring)"
 
 [[crossing]]
 scheme = "synchroniser"
