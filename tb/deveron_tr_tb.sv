@@ -187,6 +187,16 @@ module deveron_tr_tb;
   int reset_hold_until = -1;
   int leave_cycle = -1;              // first cycle out of reset
   int reset_fall_cycle = 0;
+  bit pulse_request = 1'b0;          // rst_n pulses inside the next cycle
+  int pulse_edges = 2;               // clk edges that the pulse holds in reset
+
+  // Divided clock resets: a reset that holds none of a clock's edges is taken at its first edge after it
+  bit div2_reset_seen = 1'b0;
+  bit div4_reset_seen = 1'b0;
+  bit div2_reset_owed = 1'b0;
+  bit div4_reset_owed = 1'b0;
+  bit div2_takes_reset = 1'b0;       // the edge that started this cycle takes the reset
+  bit div4_takes_reset = 1'b0;
 
   int cnt_now = 0;
   int cnt_prev = 0;
@@ -295,6 +305,8 @@ module deveron_tr_tb;
   logic [255:0] last_sym_data = '0;
   logic [4:0] last_sym_count = '0;
   bit reset_since_div2 = 1'b0;
+  bit port_cleared = 1'b0;           // empty words are due until the first symbols after a reset
+  int cleared_words = 0;
   int delivered = 0;
   int dropped = 0;
   int dropped_since_reset = 0;
@@ -312,7 +324,7 @@ module deveron_tr_tb;
   logic [15:0] req_active_index = '0;
   int req_active_outcome = REQ_ANY;
   bit ack_active = 1'b0;
-  int div4_after_leave = 0;
+  int div4_since_reset = 0;          // clk_div4 edges since the last one that took a reset
   logic [3:1] refusal_now = '0;
   logic [3:1] refusal_next = '0;
   bit refusal_pending = 1'b0;
@@ -540,6 +552,10 @@ module deveron_tr_tb;
     return 1'b0;
   endfunction
 
+  function automatic string checking_note();
+    return (checking != "") ? {", checking ", checking} : "";
+  endfunction
+
   // A whole-counter hold delays the symbols behind it by up to three cycles
   function automatic int latency_limit(expected_t entry);
     int limit;
@@ -593,8 +609,7 @@ module deveron_tr_tb;
     if (bank < 0) begin
       fail($sformatf("symbol %0d%s is %h, expected %h (bank A) or %h (bank B), allowed %b, tap 0 in cycle %0d%s",
                      entry.index, (entry.lane >= 0) ? $sformatf(" (lane %0d, phase %0d)", entry.lane, entry.phase) : "",
-                     value, entry.value[0], entry.value[1], entry.allowed, entry.tap_cycle,
-                     (checking != "") ? {", checking ", checking} : ""));
+                     value, entry.value[0], entry.value[1], entry.allowed, entry.tap_cycle, checking_note()));
       return;
     end
     if (latency < LATENCY_MIN || latency > latency_limit(entry)) begin
@@ -675,20 +690,16 @@ module deveron_tr_tb;
   task automatic advance_divider(int c);
     cnt_known_next = cnt_known_now;
     cnt_next = (cnt_now + 1) % 4;
-    if (reset_cycle[c]) begin
-      if (sync_now) begin
-        cnt_next = 0;
-        cnt_known_next = 1'b1;
-        divider_state = 0;
-      end
-      else if (divider_state != 0) begin
-        fail("bench: a divider correction overlaps a reset");
-      end
+    // in reset div_sync_i loads the counter and ends a correction; a correction under way goes on through a reset
+    if (reset_cycle[c] && sync_now) begin
+      cnt_next = 0;
+      cnt_known_next = 1'b1;
+      divider_state = 0;
       return;
     end
     case (divider_state)
       0: begin
-        if (sync_now && cnt_now != 3) begin
+        if (sync_now && cnt_now != 3 && !reset_cycle[c]) begin
           divider_ahead = (cnt_now + 1) % 4;
           divider_state = 1;
         end
@@ -731,6 +742,30 @@ module deveron_tr_tb;
     endcase
   endtask
 
+  // Divided clock edges that take a reset: each edge in reset, or the first edge after a reset that held none
+  task automatic track_divided_resets(int c);
+    if (c >= 1 && reset_cycle[c - 1]) begin
+      if (c < 2 || !reset_cycle[c - 2]) begin
+        div2_reset_seen = 1'b0;
+        div4_reset_seen = 1'b0;
+      end
+      div2_reset_seen |= div2_edge_now;
+      div4_reset_seen |= div4_edge_now;
+      div2_takes_reset = div2_edge_now;
+      div4_takes_reset = div4_edge_now;
+      div2_reset_owed = !div2_reset_seen;
+      div4_reset_owed = !div4_reset_seen;
+    end
+    else begin
+      div2_takes_reset = div2_edge_now && div2_reset_owed;
+      div4_takes_reset = div4_edge_now && div4_reset_owed;
+      if (div2_edge_now)
+        div2_reset_owed = 1'b0;
+      if (div4_edge_now)
+        div4_reset_owed = 1'b0;
+    end
+  endtask
+
   // SYMBOL PORT MONITOR
 
   task automatic monitor_symbols(int c);
@@ -748,6 +783,22 @@ module deveron_tr_tb;
     reset_since_div2 = 1'b0;
     if ($isunknown(sym_count) || $isunknown(sym_data))
       fail("symbol port is unknown");
+
+    // from the first edge that takes a reset, empty words until symbols issued after it can arrive
+    if (div2_takes_reset)
+      port_cleared = 1'b1;
+    if (port_cleared) begin
+      if (sym_count == 0 && sym_data !== '0)
+        fail($sformatf("empty word after reset carries data %h%s", sym_data, checking_note()));
+      else if (sym_count != 0 && (expected_q.size() == 0 || c - expected_q[0].tap_cycle < LATENCY_MIN))
+        fail($sformatf("word of %0d symbols after reset, before any issued since could arrive: %h%s",
+                       sym_count, sym_data, checking_note()));
+      else if (sym_count != 0)
+        port_cleared = 1'b0;
+      else
+        cleared_words++;
+    end
+
     if (sym_count > 16)
       fail($sformatf("sym_count_o is %0d", sym_count));
     for (int j = 0; j < 16; j++)
@@ -807,9 +858,26 @@ module deveron_tr_tb;
     return (i == 1) ? 16'd1 : 16'd0;
   endfunction
 
-  function automatic bit frm_at_reset_values();
-    return frm_sym_index === '0 && frm_restart === 1'b1 && frm_est_valid === 1'b0 && frm_est === '0
-           && frm_status === '0 && frm_drop === 1'b0 && frm_drop_count === '0;
+  function automatic string frm_name(int i);
+    case (i)
+      0: return "frm_sym_idx_o";
+      1: return "frm_restart_o";
+      2: return "frm_est_valid_o";
+      3: return "frm_est_o";
+      4: return "frm_status_o";
+      5: return "frm_drop_o";
+      default: return "frm_drop_count_o";
+    endcase
+  endfunction
+
+  // Outputs away from their reset values, empty when all are at them
+  function automatic string frm_off_reset();
+    string text;
+    text = "";
+    for (int i = 0; i < 7; i++)
+      if (frm_value(i) !== frm_reset_value(i))
+        text = {text, $sformatf(" %s %0h", frm_name(i), frm_value(i))};
+    return text;
   endfunction
 
   task automatic take_request(int c);
@@ -915,10 +983,12 @@ module deveron_tr_tb;
     if ($isunknown({frm_sym_index, frm_restart, frm_est_valid, frm_est, frm_status, frm_drop, frm_drop_count}))
       fail("framer port is unknown");
 
-    // values launched by an edge in reset
-    if (reset_cycle[c - 1]) begin
-      if (!frm_at_reset_values())
-        fail("framer port is not at its reset values in reset");
+    // values launched by an edge that takes a reset
+    if (div4_takes_reset) begin
+      if (frm_off_reset() != "")
+        fail({"framer port not at its reset values at a clk_div4 edge that takes the reset:", frm_off_reset(),
+              checking_note()});
+      div4_since_reset = 0;
       restart_model = 1'b1;
       refusal_now = '0;
       refusal_pending = 1'b0;
@@ -929,8 +999,7 @@ module deveron_tr_tb;
       est_valid_prev = 1'b0;
       return;
     end
-    if (c > leave_cycle)
-      div4_after_leave++;
+    div4_since_reset++;
 
     // restart flag
     if (ack_active)
@@ -949,12 +1018,16 @@ module deveron_tr_tb;
       if ($signed(frm_est) < -64 || $signed(frm_est) > 63)
         fail($sformatf("estimate %0d outside -64 to 63", $signed(frm_est)));
       if (ref_on) begin
-        // bench-made runs: the flag time is known, the value is taken as it comes
-        if (c != pilot_flag_cycle)
+        // bench-made runs: the flag time is known, the value is taken as it comes; a flag at any other
+        // time brings no correction into the reference
+        if (c != pilot_flag_cycle) begin
           fail($sformatf("estimate in cycle %0d, expected in cycle %0d", c, pilot_flag_cycle));
+        end
+        else begin
+          ref_corr = (longint'($signed(frm_est)) * ref_ratio) >>> 7;
+          ref_corr_pending = 1'b1;
+        end
         pilot_flag_cycle = -1;
-        ref_corr = (longint'($signed(frm_est)) * ref_ratio) >>> 7;
-        ref_corr_pending = 1'b1;
         est_count++;
         est_file[est_seen] = frm_est;
       end
@@ -983,10 +1056,10 @@ module deveron_tr_tb;
 
     // request sampled at this edge; its outcome may show from this edge to two edges on
     if (req_active) begin
-      if (div4_after_leave >= 2)
+      if (div4_since_reset >= 2)
         take_request(c);
       else
-        $display("cycle %0d: pilot request ignored %0d clk_div4 edges after reset", c, div4_after_leave);
+        $display("cycle %0d: pilot request ignored %0d clk_div4 edges after reset", c, div4_since_reset);
     end
     check_status(c);
 
@@ -1157,31 +1230,42 @@ module deveron_tr_tb;
     return data;
   endfunction
 
+  // Model state at a reset that starts with the edge ending cycle c
+  task automatic enter_reset(int c);
+    reset_fall_cycle = c;
+    reset_since_div2 = 1'b1;
+    reset_since_div4 = 1'b1;
+    dropped_since_reset = 0;
+    expected_q.delete();
+    drop_window_low.delete();
+    drop_window_high.delete();
+    reference_reset();
+  endtask
+
   task automatic drive_cycle(int c);
     bit valid;
     logic [127:0] data;
     int line;
 
-    // reset pin
-    if (rst_request && rst_low) begin
+    // reset pin; a pulse from this cycle is driven by short_reset_pulse
+    if (pulse_request) begin
+      pulse_request = 1'b0;
+      enter_reset(c);
+      reset_hold_until = c + pulse_edges - 1;
+      leave_cycle = c + pulse_edges;
+      $display("cycle %0d: rst_n pulse with cnt %0d, out of reset from cycle %0d", c, cnt_now, leave_cycle);
+    end
+    else if (rst_request && rst_low) begin
       rst_n <= 1'b1;
       rst_low = 1'b0;
       reset_hold_until = c + 1;
       leave_cycle = c + 2;
-      div4_after_leave = 0;
       $display("cycle %0d: rst_n released, out of reset from cycle %0d", c, c + 2);
     end
     else if (!rst_request && !rst_low) begin
       rst_n <= 1'b0;
       rst_low = 1'b1;
-      reset_fall_cycle = c;
-      reset_since_div2 = 1'b1;
-      reset_since_div4 = 1'b1;
-      dropped_since_reset = 0;
-      expected_q.delete();
-      drop_window_low.delete();
-      drop_window_high.delete();
-      reference_reset();
+      enter_reset(c);
       $display("cycle %0d: rst_n asserted", c);
     end
     reset_cycle[c] = rst_low || (c <= reset_hold_until);
@@ -1277,6 +1361,7 @@ module deveron_tr_tb;
     cnt_known_now = cnt_known_next;
     div2_edge_now = cnt_known_prev && (cnt_prev % 2 == 1);
     div4_edge_now = cnt_known_prev && (cnt_prev == 3);
+    track_divided_resets(c);
 
     check_divider(c);
     if (monitor_on && !monitor_started) begin
@@ -1645,6 +1730,46 @@ module deveron_tr_tb;
       fail("restart flag not set after reset");
     acknowledge_restart();
     ring_check_status(16'h0000, "after power-up");
+  endtask
+
+  // rst_n low inside the next cycle, from 200 ps after the edge that starts it to 200 ps before the one that
+  // ends it, so that the block is in reset for two clk edges. With three edges it is low across the edge
+  // that ends the cycle instead, from 200 ps before it to 200 ps after. Call it right after cycle_done, or
+  // the pin and the model fall in different cycles.
+  task automatic short_reset_pulse(int edges = 2);
+    pulse_request = 1'b1;
+    pulse_edges = edges;
+    @(posedge clk);
+    if (edges == 3) begin
+      #(period_ns - 0.2);
+      rst_n = 1'b0;
+      #(0.4);
+    end
+    else begin
+      #(0.2);
+      rst_n = 1'b0;
+      #(period_ns - 0.4);
+    end
+    rst_n = 1'b1;
+  endtask
+
+  task automatic short_reset_at_phase(int phase, int edges = 2);
+    do
+      @(cycle_done);
+    while (!(cnt_known_next && cnt_next == phase && divider_state == 0));
+    short_reset_pulse(edges);
+  endtask
+
+  // In the second held cycle of a three-cycle whole-counter hold, where neither divided clock has an edge
+  task automatic short_reset_in_hold();
+    realign(3);
+    do
+      @(cycle_done);
+    while (!(divider_state == 2 && stretch_step == 2));
+    short_reset_pulse();
+    wait_cycles(2);
+    if (!div2_reset_owed || !div4_reset_owed)
+      fail("bench: the pulse in the hold met a divided clock edge");
   endtask
 
   task automatic check_drop_count(string when);
@@ -2150,6 +2275,197 @@ module deveron_tr_tb;
 
     commits_at_estimates();
     repeated_single_row_pilots();
+    short_resets_in_traffic();
+    short_resets_in_estimate();
+    short_resets_after_flag();
+    short_resets_after_request();
+    reset_across_edge_in_traffic();
+  endtask
+
+  // Short pulses in full traffic at ratio 8/7, at each divider phase and in a hold. After each, the port
+  // carries empty words until symbols issued since the reset arrive, and nothing from before it.
+  task automatic short_resets_in_traffic();
+    int words_before;
+    int delivered_before;
+    start_traffic(100);
+    wait_cycles(40);
+    if (active_ratio != RATIO_DEFAULT)
+      fail("bench: short resets in traffic expect ratio 8/7");
+
+    for (int i = 0; i < 5; i++) begin
+      words_before = cleared_words;
+      checking = (i < 4) ? $sformatf("traffic after a short reset with cnt %0d", i)
+                         : "traffic after a short reset in a hold";
+      if (i < 4)
+        short_reset_at_phase(i);
+      else
+        short_reset_in_hold();
+      receiver_on = 1'b0;
+      delivered_before = delivered;
+      wait_cycles(60);
+      if (cleared_words == words_before || delivered - delivered_before < 100)
+        fail("bench: a short reset in traffic was followed by no empty word or too few symbols");
+    end
+    check_drop_count("after short resets in traffic");
+    checking = "";
+    acknowledge_restart();
+  endtask
+
+  // Short pulses while an estimate runs, at each divider phase and in a hold. The samples stop once the pilot
+  // is captured, so that no symbol is in flight. The detector must restart with the rest: no flag or
+  // correction from that estimate, the restart flag set, and a request refused until the acknowledge.
+  // No settings are written here: a commit since the last reset would end the estimate by itself and hide
+  // a flag that the reset failed to stop.
+  task automatic short_resets_in_estimate();
+    for (int i = 0; i < 5; i++) begin
+      start_traffic(100);
+      pilot_request(16'(ref_index + 150), REQ_ARMED);
+      if (pilot_state != 1)
+        fail("bench: the pilot before a short reset was not armed");
+      while (pilot_state < 3)
+        @(cycle_done);
+      traffic_mode = 0;
+      while (!(pilot_state == 4 && pilot_edges_left <= 10))
+        @(cycle_done);
+
+      checking = (i < 4) ? $sformatf("position after a short reset with cnt %0d in an estimate", i)
+                         : "position after a short reset in a hold in an estimate";
+      if (i < 4)
+        short_reset_at_phase(i);
+      else
+        short_reset_in_hold();
+      receiver_on = 1'b0;
+
+      // past the edge that would have raised the flag, then symbols from position 0
+      wait_cycles(60);
+      start_traffic(100);
+      wait_cycles(40);
+
+      pilot_request(16'(ref_index + 150), REQ_ARMED);
+      wait_cycles(12);
+      if (frm_status !== 4'b1000)
+        fail($sformatf("pilot request after a short reset gave status %b, expected 1000", frm_status));
+      check_drop_count("after a short reset in an estimate");
+      acknowledge_restart();
+    end
+    checking = "";
+  endtask
+
+  // Short pulses in the clk_div4 cycle that an estimate's flag and correction request start, at the two
+  // phases that miss clk_div4, with samples flowing. The correction was asked for before the reset, so the
+  // symbols after it must still start from position 0.
+  task automatic short_resets_after_flag();
+    int estimates_before;
+    int attempts;
+    start_traffic(100);
+    for (int phase = 0; phase < 2; phase++) begin
+      checking = $sformatf("position after a short reset with cnt %0d behind an estimate flag", phase);
+      attempts = 0;
+
+      // A zero estimate asks for no correction, so the estimate is run again.
+      do begin
+        attempts++;
+        if (attempts > 3)
+          fail("bench: three estimates in a row asked for no correction");
+        estimates_before = est_seen;
+        pilot_request(16'(ref_index + 150), REQ_ARMED);
+        while (pilot_flag_cycle != cycle + 1)
+          @(cycle_done);
+        repeat (phase)
+          @(cycle_done);
+        short_reset_pulse();
+        wait_cycles(2);
+        if (est_seen != estimates_before + 1 || !div4_reset_owed)
+          fail("bench: the pulse did not follow the estimate flag inside its clk_div4 cycle");
+
+        // symbols from position 0, then a request refused for the restart
+        wait_cycles(60);
+        pilot_request(16'(ref_index + 150), REQ_RESTART);
+        wait_cycles(12);
+        if (frm_status !== 4'b1000)
+          fail($sformatf("pilot request after a short reset behind an estimate flag gave status %b, expected 1000",
+                         frm_status));
+        acknowledge_restart();
+      end while (ref_corr == 0);
+    end
+    checking = "";
+  endtask
+
+  // Pilot requests sampled at the clk_div4 edge just before a short pulse that misses clk_div4, with the
+  // restart flag clear and samples flowing. None may be armed: the framer port takes its reset values, a
+  // request before the acknowledge is refused for the restart, and no estimate follows. Each phase is tried
+  // with the request an even and an odd number of clk_div4 edges after the last reset, since an event that
+  // crosses from clk_div4 to clk as a toggle differs between the two.
+  task automatic short_resets_after_request();
+    int estimates_before;
+    int taken_before;
+    int phase;
+    int pilot;
+    int rows;
+    estimates_before = est_seen;
+    start_traffic(100);
+    for (int i = 0; i < 4; i++) begin
+      phase = i % 2;
+      checking = $sformatf("a pilot request sampled before a short reset with cnt %0d", phase);
+
+      // request driven from the next clk_div4 edge, sampled at the one after
+      while (!(cnt_known_next && cnt_next == 0 && div4_since_reset % 2 == i / 2))
+        @(cycle_done);
+      taken_before = requests_taken;
+      pilot = ref_index + 100;
+      pilot_request_now(16'(pilot), REQ_ARMED);
+      do
+        @(cycle_done);
+      while (!(req_active && cnt_next == 0));
+      repeat (phase)
+        @(cycle_done);
+      short_reset_pulse();
+      wait_cycles(2);
+      if (requests_taken != taken_before + 1 || !div4_reset_owed)
+        fail("bench: the pulse did not follow the pilot request inside its clk_div4 cycle");
+
+      // reset values, then a request refused for the restart
+      wait_cycles(8);
+      pilot_request(16'(ref_index + 100), REQ_RESTART);
+      wait_cycles(12);
+      if (frm_status !== 4'b1000)
+        fail($sformatf("pilot request after a short reset behind another gave status %b, expected 1000",
+                       frm_status));
+      acknowledge_restart();
+    end
+
+    // time for the last request's capture and estimate, had it been armed
+    rows = active_pilot_cfg[4:0];
+    while (ref_index < pilot)
+      @(cycle_done);
+    wait_cycles(rows + 4 * (8 * rows + 48) + 40);
+    if (est_seen != estimates_before)
+      fail("estimate after a pilot request that met a short reset");
+    checking = "";
+  endtask
+
+  // rst_n low across the clk edge that ends a cycle with cnt 0, so that the block is in reset for three clk
+  // edges and none of them is a clk_div4 edge, in full traffic with the restart flag clear
+  task automatic reset_across_edge_in_traffic();
+    int words_before;
+    int delivered_before;
+    start_traffic(100);
+    wait_cycles(20);
+    if (frm_restart !== 1'b0 || active_ratio != RATIO_DEFAULT)
+      fail("bench: a reset across an edge expects the restart flag clear and ratio 8/7");
+
+    checking = "traffic after a reset across one clk edge";
+    words_before = cleared_words;
+    short_reset_at_phase(0, 3);
+    wait_cycles(3);
+    if (!div4_reset_owed)
+      fail("bench: the reset across a clk edge met a clk_div4 edge");
+    delivered_before = delivered;
+    wait_cycles(60);
+    if (cleared_words == words_before || delivered - delivered_before < 100)
+      fail("bench: the reset across an edge was followed by no empty word or too few symbols");
+    checking = "";
+    acknowledge_restart();
   endtask
 
   // A bank swap shows in the symbols the first cycle under the commit, and so the crossing's delay
