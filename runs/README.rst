@@ -400,6 +400,18 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - global route overflow 110, 226 and 95; the lane's sign-off passes
        from the empty folder with the same figures; not routed in detail
        (``top-46.rst``)
+   * - top-49
+     - make signoff from an empty build folder on cdd9bf7, the first run of
+       b6c9462's RTL (the divided clocks' resets), with the flow of
+       2882da6 unchanged
+     - -21.6 after the tree's repair, -37.9 at the global route after the
+       sessions, -44.5 at sign-off
+     - 136 at sign-off
+     - SIGNOFF OPEN; global route overflow 189, detailed route 1,569
+       violations after ten passes (1,487 in sign-off's count), 90 drc
+       markers, 50 lvs shorts, hold at FF -34.5 ps (175 endpoints), 1,073
+       slew pins at SS; the lane's sign-off passes with its figures
+       unchanged (``top-49.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
