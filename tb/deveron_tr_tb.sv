@@ -1690,6 +1690,13 @@ module deveron_tr_tb;
       @(cycle_done);
   endtask
 
+  task automatic request_refused_for_restart(logic [15:0] index, string when);
+    pilot_request(index, REQ_RESTART);
+    wait_cycles(12);
+    if (frm_status !== 4'b1000)
+      fail($sformatf("pilot request %s gave status %b, expected 1000", when, frm_status));
+  endtask
+
   task automatic acknowledge_restart();
     ack_request = 1'b1;
     while (ack_request || ack_active)
@@ -2341,10 +2348,7 @@ module deveron_tr_tb;
       start_traffic(100);
       wait_cycles(40);
 
-      pilot_request(16'(ref_index + 150), REQ_ARMED);
-      wait_cycles(12);
-      if (frm_status !== 4'b1000)
-        fail($sformatf("pilot request after a short reset gave status %b, expected 1000", frm_status));
+      request_refused_for_restart(16'(ref_index + 150), "after a short reset");
       check_drop_count("after a short reset in an estimate");
       acknowledge_restart();
     end
@@ -2380,11 +2384,7 @@ module deveron_tr_tb;
 
         // symbols from position 0, then a request refused for the restart
         wait_cycles(60);
-        pilot_request(16'(ref_index + 150), REQ_RESTART);
-        wait_cycles(12);
-        if (frm_status !== 4'b1000)
-          fail($sformatf("pilot request after a short reset behind an estimate flag gave status %b, expected 1000",
-                         frm_status));
+        request_refused_for_restart(16'(ref_index + 150), "after a short reset behind an estimate flag");
         acknowledge_restart();
       end while (ref_corr == 0);
     end
@@ -2426,11 +2426,7 @@ module deveron_tr_tb;
 
       // reset values, then a request refused for the restart
       wait_cycles(8);
-      pilot_request(16'(ref_index + 100), REQ_RESTART);
-      wait_cycles(12);
-      if (frm_status !== 4'b1000)
-        fail($sformatf("pilot request after a short reset behind another gave status %b, expected 1000",
-                       frm_status));
+      request_refused_for_restart(16'(ref_index + 100), "after a short reset behind another");
       acknowledge_restart();
     end
 
