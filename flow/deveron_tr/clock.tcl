@@ -212,7 +212,15 @@ for { set round 1 } { $round <= 2 } { incr round } {
 # sample port's registers among them missed setup by 163 ps against a budget
 # taken at the mean (run top-21). Each leaf net whose registers stand more
 # than two steps early gets delay buffers at its driver. The clock unit's own
-# registers stay early, because the reset synchronizer's fan-out gains by it.
+# registers stay early, because the reset synchronizer's fan-out gains by it,
+# all but the four that say whether a divided domain still owes a reset
+# (div2_seen, div2_owed, div4_seen, div4_owed). These drive the divided
+# domains' resets across into clk_div2 and clk_div4, and left early they set
+# the skew within clk and at a crossing pair (flat timing of run top-49:
+# div2_owed the earliest clk register at 550.0 ps, 153.8 ps before the
+# compactor's port register that it resets). Their leaf net carries the
+# clock unit's other registers too, so they get delay buffers of their own,
+# on their clock pins alone, up to the clk mean.
 set ::delay_cell BUFx4_ASAP7_75t_R
 set step 30.0
 set leaves [dict create]
@@ -226,17 +234,25 @@ dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
 set target [slow_mean $times]
 set padded 0
 set added 0
+set owed [dict create]
 dict for {name sinks} $leaves {
   set pins {}
   set leaf_times {}
   set own 0
   foreach sink $sinks {
     lassign $sink pin inst time
+    if { [regexp {^u_clk\.div[24]_(seen|owed)} [$inst getName]] } {
+      dict lappend owed $name [list $pin $time]
+      continue
+    }
     if { [string match u_clk.* [$inst getName]] } {
       set own 1
     }
     lappend pins $pin
     lappend leaf_times $time
+  }
+  if { [llength $pins] == 0 } {
+    continue
   }
   set count [expr { int(($target - [slow_mean $leaf_times]) / $step) }]
   if { $own || $count < 2 } {
@@ -252,6 +268,23 @@ dict for {name sinks} $leaves {
   incr added $count
 }
 utl::info FLW 922 [format "%d early leaf nets got %d delay buffers, aimed at the clk mean of %.1f ps" $padded $added $target]
+set owed_count 0
+dict for {name sinks} $owed {
+  incr owed_count [llength $sinks]
+}
+if { $owed_count != 4 } {
+  utl::error FLW 909 "$owed_count registers of the divided domains' owed resets found, expected 4"
+}
+dict for {name sinks} $owed {
+  set pins [lmap sink $sinks {lindex $sink 0}]
+  set mean [slow_mean [lmap sink $sinks {lindex $sink 1}]]
+  set count [expr { int(($target - $mean) / $step + 0.5) }]
+  for { set k 0 } { $k < $count } { incr k } {
+    insert_buffer -buffer_cell $::delay_cell -load_pins $pins -buffer_name clock_owed -net_name clock_owed_net
+  }
+  utl::info FLW 918 [format "%d owed-reset registers of %s at %.1f ps on the mean got %d delay buffers of their own" \
+    [llength $pins] $name $mean [expr { max($count, 0) }]]
+}
 estimate_parasitics -placement
 
 # DIVIDED CLOCKS
@@ -299,6 +332,51 @@ estimate_parasitics -placement
 # clk_div2 at 600 and clk_div4 from 525 to 600, and setup after the tree's
 # repair went from -222.0 to -172.1 ps, with hold at FF from -90.0 to
 # -142.4 ps.
+# The registers that take an input port within a few cells stay where the
+# steps above left them, on their clock's mean: the ports' budgets count from
+# the register that stands at the mean, hold with no delay outside, so a
+# port register padded to the 90th percentile misses hold by what it stands
+# after the mean less its short path from the port (run top-49: smp_valid_i
+# into u_smp.valid, behind four of these buffers 95 ps after the budget's
+# reference, -44.0 ps at SS).
+proc port_registers { } {
+  set found [dict create]
+  set free {clk ring_clk rst_n ring_rst_n test_mode scan_en}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [$bterm getIoType] != "INPUT" || [$bterm getName] in $free || [$bterm getNet] == "NULL" } {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for { set depth 0 } { $depth < 4 && [llength $nets] > 0 } { incr depth } {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if { [$master isBlock] } {
+            continue
+          }
+          if { [string match *DF* [$master getName]] } {
+            dict set found [$inst getName] 1
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $found
+}
+set port_registers [port_registers]
+set port_leaves [dict create]
 set leaves [dict create]
 set clk_times {}
 dict for {clock pins} [::clock_arrival::latencies] {
@@ -314,6 +392,9 @@ dict for {clock pins} [::clock_arrival::latencies] {
     if { $clock == "clk" } {
       lappend clk_times $time
     }
+    if { [dict exists $port_registers [[$iterm getInst] getName]] } {
+      dict set port_leaves [[$iterm getNet] getName] 1
+    }
     dict lappend leaves [[$iterm getNet] getName] [list $pin $time]
   }
 }
@@ -322,6 +403,9 @@ set target [lindex $clk_times [expr { int(0.9 * [llength $clk_times]) }]]
 set padded 0
 set added 0
 dict for {name sinks} $leaves {
+  if { [dict exists $port_leaves $name] } {
+    continue
+  }
   set pins [lmap sink $sinks {lindex $sink 0}]
   set count [expr { int(($target - [slow_mean [lmap sink $sinks {lindex $sink 1}]]) / $step) }]
   if { $count < 1 } {
@@ -333,8 +417,8 @@ dict for {name sinks} $leaves {
   incr padded
   incr added $count
 }
-utl::info FLW 925 [format "%d leaf nets got %d delay buffers, aimed at the clk registers' 90th percentile of %.1f ps" \
-  $padded $added $target]
+utl::info FLW 925 [format "%d leaf nets got %d delay buffers, aimed at the clk registers' 90th percentile of %.1f ps; %d leaf nets of %d port registers left as they stand" \
+  $padded $added $target [dict size $port_leaves] [dict size $port_registers]]
 estimate_parasitics -placement
 
 # REGISTERS BY BRANCH
@@ -686,6 +770,81 @@ for { set round 1 } { $round <= 3 } { incr round } {
     break
   }
 }
+
+# FAR REGISTERS
+# Now and then a leaf net reaches a register that placement put far from the
+# others: in run top-49 the leaf buffer of seven bank registers of lane A1 at
+# column 1's west side drove u_coef3/word_a[114] 90 um south of them, and the
+# route through that crowded channel took the net to 259 um (114 um of it on
+# M2), with a 399 ps edge at the register against the clock slew limit of
+# 60 ps and a pulse width miss at SS; 39 leaf nets had a register more than
+# 30 um from their driver, all the pins over the clock slew limit among them.
+# The registers of a leaf net that stand more than 30 um from its driver get a
+# chain of buffers from it, one at every 25 um or less on the straight way,
+# the last one at their centre.
+set far_limit [expr { 30.0 * $dbu }]
+set hop [expr { 25.0 * $dbu }]
+proc pin_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+set clock_pins [dict create]
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set clock_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
+  }
+}
+set far_groups {}
+foreach net [$block getNets] {
+  if { [$net getFirstOutput] == "NULL" } {
+    continue
+  }
+  lassign [pin_centre [$net getFirstOutput]] driver_x driver_y
+  set far {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if { [$master isBlock] || ![string match *DF* [$master getName]] || ![dict exists $clock_pins $key] } {
+      set leaf 0
+      break
+    }
+    lassign [pin_centre $iterm] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $far_limit } {
+      lappend far [list [dict get $clock_pins $key] $iterm $x $y]
+    }
+  }
+  if { $leaf && [llength $far] > 0 } {
+    lappend far_groups [list $driver_x $driver_y $far]
+  }
+}
+set far_buffers 0
+foreach group $far_groups {
+  lassign $group driver_x driver_y far
+  set centre_x [expr { [tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far] }]
+  set centre_y [expr { [tcl::mathop::+ {*}[lmap entry $far {lindex $entry 3}]] / [llength $far] }]
+  set count [expr { max(1, int(ceil((abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $hop))) }]
+  set loads [lmap entry $far {lindex $entry 0}]
+  set first [lindex $far 0 1]
+  # From the far end back to the driver: each buffer drives the one after it.
+  for { set k $count } { $k >= 1 } { incr k -1 } {
+    set x [expr { ($driver_x + ($centre_x - $driver_x) * $k / $count) / $dbu }]
+    set y [expr { ($driver_y + ($centre_y - $driver_y) * $k / $count) / $dbu }]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+      -buffer_name clock_far -net_name clock_far_net
+    set buffer [[[$first getNet] getFirstOutput] getInst]
+    set loads [get_pins [$buffer getName]/A]
+    set first [$buffer findITerm A]
+    incr far_buffers
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 919 "[llength $far_groups] leaf nets had registers more than 30 um from their driver: $far_buffers buffers"
 
 # The gate pairs' clock inputs reach back up the tree, and their enables and
 # test enables come from the clock unit across the die: the long wires get

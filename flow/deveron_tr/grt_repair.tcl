@@ -91,13 +91,65 @@ if { $step eq "setup" } {
   # INVx2 drivers of bits that climb 200 um to three lanes (600 ps), and
   # run top-43's sign-off counted 1,269. The design repair runs here again
   # on the router's parasitics first (703 to 204 on that route).
-  repair_design
+  # With a slew margin: on run top-49's route the slew at SS came out well
+  # over this estimate, 1,073 pins over the limit at sign-off against 145
+  # here, among them 158 loads of one BUFx24 net of the sample port's row
+  # logic and the window drivers of columns 1 and 2 (649 pins).
+  repair_design -slew_margin $::env(GRT_REPAIR_SLEW_MARGIN)
   grt_repair_state "after the design repair"
   # Bounded like the setup sessions after the tree (repair.tcl); buffers
   # are not removed, so that the hold buffers stay.
   repair_timing -setup -skip_gate_cloning -skip_buffer_removal -max_iterations 1500
-} elseif { [catch { repair_timing -hold -max_buffer_percent 1 } message] } {
-  utl::warn FLW 985 "$mode $corner: hold repair stopped at its bound: $message"
+} else {
+  # At FF with a small margin: run top-49's hold sessions left +0.4 ps at FF
+  # on the router's parasitics, and the detailed route's read -40.5 ps on 187
+  # endpoints, most of them within 16 ps. On that route 1,528 endpoints stood
+  # within 15 ps at FF, more than the session's bound of buffers. At SS
+  # without one, since each buffer there costs setup at the same corner.
+  set margin [expr { $corner eq "fast" ? $::env(GRT_REPAIR_HOLD_MARGIN) : 0 }]
+  if { [catch { repair_timing -hold -hold_margin $margin -max_buffer_percent 1 } message] } {
+    utl::warn FLW 985 "$mode $corner: hold repair stopped at its bound: $message"
+  }
+}
+
+# RESET SYNCHRONIZERS IN SHIFT
+# In the shift mode the reset ports reach their synchronizers' reset pins
+# with no delay outside against the clk mean, and the ring synchronizer's
+# clock comes through the ring clock mux's tree, whose two copies, at the
+# hub and in the north strip, are balanced through the crowded column 1:
+# run top-49's shift session met removal there on the router's parasitics,
+# and the detailed route, which took one of that tree's nets from 87 to
+# 262 um, left it at -78.1 ps at FF. Delay cells on each port's net to its
+# synchronizer bring removal there to GRT_REPAIR_RESET_MARGIN ps (FF).
+if { $step eq "hold" && $mode eq "shift" } {
+  set reset_margin $::env(GRT_REPAIR_RESET_MARGIN)
+  set reset_buffers 0
+  foreach port {rst_n ring_rst_n} {
+    for { set round 0 } { $round < 8 } { incr round } {
+      set short [dict create]
+      foreach path [find_timing_paths -from [get_ports $port] -path_delay min -slack_max $reset_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set iterm [sta::sta_to_db_pin [$path pin]]
+        if { $iterm == "NULL" || ![regexp {^u_clk\.u_(ring_)?rst_sync\.} [[$iterm getInst] getName]] } {
+          continue
+        }
+        dict lappend short [[$iterm getNet] getName] [$path pin]
+      }
+      if { [dict size $short] == 0 } {
+        break
+      }
+      dict for {net pins} $short {
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pins \
+          -buffer_name reset_delay -net_name reset_delay_net
+        incr reset_buffers
+      }
+    }
+    set worst [lindex [find_timing_paths -from [get_ports $port] -path_delay min \
+                         -to [get_pins -quiet {u_clk.u_rst_sync.*/RESETN u_clk.u_ring_rst_sync.*/RESETN}]] 0]
+    utl::info FLW 988 [format "%s: removal at its synchronizer %.1f ps after the delay cells" \
+      $port [expr { $worst == "" ? 1e9 : [sta::time_sta_ui [$worst slack]] }]]
+  }
+  utl::info FLW 989 "$reset_buffers delay cells at the reset synchronizers, aimed at $reset_margin ps of removal"
 }
 if { [llength $guarded] > 0 } {
   unset_dont_touch $guarded
