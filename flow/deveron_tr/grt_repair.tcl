@@ -91,11 +91,13 @@ if { $step eq "setup" } {
   # INVx2 drivers of bits that climb 200 um to three lanes (600 ps), and
   # run top-43's sign-off counted 1,269. The design repair runs here again
   # on the router's parasitics first (703 to 204 on that route).
-  # With a slew margin: on run top-49's route the slew at SS came out well
-  # over this estimate, 1,073 pins over the limit at sign-off against 145
-  # here, among them 158 loads of one BUFx24 net of the sample port's row
-  # logic and the window drivers of columns 1 and 2 (649 pins).
-  repair_design -slew_margin $::env(GRT_REPAIR_SLEW_MARGIN)
+  # With a bound on fanout: on run top-49's route one BUFx24 drove 168
+  # loads of the sample port's row logic, and 158 of them stood over the
+  # slew limit at SS at sign-off, against none on the router's parasitics.
+  # A slew margin of 20% here instead kept one session in the design repair
+  # for over an hour.
+  set_max_fanout $::env(GRT_REPAIR_MAX_FANOUT) [current_design]
+  repair_design
   grt_repair_state "after the design repair"
   # Bounded like the setup sessions after the tree (repair.tcl); buffers
   # are not removed, so that the hold buffers stay.
