@@ -91,12 +91,11 @@ if { $step eq "setup" } {
   # INVx2 drivers of bits that climb 200 um to three lanes (600 ps), and
   # run top-43's sign-off counted 1,269. The design repair runs here again
   # on the router's parasitics first (703 to 204 on that route).
-  # With a bound on fanout: on run top-49's route one BUFx24 drove 168
-  # loads of the sample port's row logic, and 158 of them stood over the
-  # slew limit at SS at sign-off, against none on the router's parasitics.
-  # A slew margin of 20% here instead kept one session in the design repair
-  # for over an hour.
-  set_max_fanout $::env(GRT_REPAIR_MAX_FANOUT) [current_design]
+  # The design repair here takes no slew margin and no fanout bound. With
+  # a 20% slew margin, or with fanout bounded at 64 (whose new buffers
+  # left 2,414 pins over the slew limit), the design repair legalized and
+  # routed again after every few buffers and had not ended after 8 to 60
+  # minutes, where it takes under ten without (run top-50's starts).
   repair_design
   grt_repair_state "after the design repair"
   # Bounded like the setup sessions after the tree (repair.tcl); buffers
