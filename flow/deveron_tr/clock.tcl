@@ -773,26 +773,27 @@ for { set round 1 } { $round <= 3 } { incr round } {
 
 # FAR REGISTERS
 # Now and then a leaf net reaches a register that placement put far from the
-# others: in run top-49 the leaf buffer of seven bank registers of lane A1 at
-# column 1's west side drove u_coef3/word_a[114] 90 um south of them, and the
-# route through that crowded channel took the net to 259 um (114 um of it on
-# M2), with a 399 ps edge at the register against the clock slew limit of
-# 60 ps and a pulse width miss at SS; 39 leaf nets had a register more than
-# 30 um from their driver, all the pins over the clock slew limit among them.
-# The registers of a leaf net that stand more than 30 um from its driver get a
-# chain of buffers from it, one at every 25 um or less on the straight way,
-# the last one at their centre.
+# others, across a macro column: in run top-49 the leaf buffer of seven bank
+# registers of lane A1 at column 1's west side drove u_coef3/word_a[114]
+# 90 um south of them, and the route through that crowded channel took the
+# net to 259 um, with a 399 ps edge at the register against the clock slew
+# limit of 60 ps and a pulse width miss at SS. A chain of buffers cannot
+# stand along such a way (run top-50's first tree: its middle buffers were
+# legalized to the two ends, and the one wire left between them read 293 ps
+# at FF). Registers more than 30 um from their leaf net's driver behind a
+# load-enable gate get a copy of that gate beside them instead, with the
+# gate's enable and test enable, clocked from the register tree near them at
+# the net whose arrival at the slow corner comes closest to the gate's own.
 set far_limit [expr { 30.0 * $dbu }]
-set hop [expr { 25.0 * $dbu }]
 proc pin_centre { iterm } {
   set box [$iterm getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
 }
-set clock_pins [dict create]
+set register_pins [dict create]
 dict for {clock pins} [::clock_arrival::latencies] {
   dict for {pin corners} $pins {
     set iterm [sta::sta_to_db_pin $pin]
-    dict set clock_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
+    dict set register_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
   }
 }
 set far_groups {}
@@ -809,42 +810,55 @@ foreach net [$block getNets] {
     }
     set master [[$iterm getInst] getMaster]
     set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if { [$master isBlock] || ![string match *DF* [$master getName]] || ![dict exists $clock_pins $key] } {
+    if { [$master isBlock] || ![string match *DF* [$master getName]] || ![dict exists $register_pins $key] } {
       set leaf 0
       break
     }
     lassign [pin_centre $iterm] x y
     if { abs($x - $driver_x) + abs($y - $driver_y) > $far_limit } {
-      lappend far [list [dict get $clock_pins $key] $iterm $x $y]
+      lappend far [list $iterm $x $y]
     }
   }
   if { $leaf && [llength $far] > 0 } {
-    lappend far_groups [list $driver_x $driver_y $far]
+    lappend far_groups [list $net $far]
   }
 }
-set far_buffers 0
+set far_gates 0
+set far_left 0
 foreach group $far_groups {
-  lassign $group driver_x driver_y far
-  set centre_x [expr { [tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far] }]
-  set centre_y [expr { [tcl::mathop::+ {*}[lmap entry $far {lindex $entry 3}]] / [llength $far] }]
-  set count [expr { max(1, int(ceil((abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $hop))) }]
-  set loads [lmap entry $far {lindex $entry 0}]
-  set first [lindex $far 0 1]
-  # From the far end back to the driver: each buffer drives the one after it.
-  for { set k $count } { $k >= 1 } { incr k -1 } {
-    set x [expr { ($driver_x + ($centre_x - $driver_x) * $k / $count) / $dbu }]
-    set y [expr { ($driver_y + ($centre_y - $driver_y) * $k / $count) / $dbu }]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
-      -buffer_name clock_far -net_name clock_far_net
-    set buffer [[[$first getNet] getFirstOutput] getInst]
-    set loads [get_pins [$buffer getName]/A]
-    set first [$buffer findITerm A]
-    incr far_buffers
+  lassign $group net far
+  set gate [first_gate $net]
+  if { $gate == "" || [is_unit_gate $gate] || [slow_arrival [get_pins [$gate getName]/CLK]] == "" } {
+    incr far_left
+    continue
   }
+  set centre_x [expr { round([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / [llength $far]) }]
+  set centre_y [expr { round([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]) }]
+  lassign [nearest_register [dict get $registers clk] $centre_x $centre_y] nearest -
+  set target [slow_arrival [get_pins [$gate getName]/CLK]]
+  set tap [tap_near $nearest $target]
+  set copy [odb::dbInst_create $block [$gate getMaster] far_gate_$far_gates]
+  [$copy findITerm CLK] connect $tap
+  [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+  [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
+  set gated [odb::dbNet_create $block far_gate_net_$far_gates]
+  $gated setSigType CLOCK
+  [$copy findITerm GCLK] connect $gated
+  foreach entry $far {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  $copy setLocation $centre_x $centre_y
+  $copy setPlacementStatus PLACED
+  utl::info FLW 923 [format "%d registers of %s more than 30 um from its driver: a copy of %s at %.1f, %.1f um, clocked from %s" \
+    [llength $far] [$net getName] [$gate getName] [expr { double($centre_x) / $dbu }] [expr { double($centre_y) / $dbu }] [$tap getName]]
+  incr far_gates
 }
+global_connect
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 919 "[llength $far_groups] leaf nets had registers more than 30 um from their driver: $far_buffers buffers"
+utl::info FLW 919 "[llength $far_groups] leaf nets had registers more than 30 um from their driver: $far_gates gate copies, $far_left left"
 
 # The gate pairs' clock inputs reach back up the tree, and their enables and
 # test enables come from the clock unit across the die: the long wires get
