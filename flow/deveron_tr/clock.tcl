@@ -339,11 +339,18 @@ estimate_parasitics -placement
 # after the mean less its short path from the port (run top-49: smp_valid_i
 # into u_smp.valid, behind four of these buffers 95 ps after the budget's
 # reference, -44.0 ps at SS).
+# Only the functional data ports count: a scan input reaches its chain's
+# first register by the scan input pin, in the shift mode alone, where the
+# clock runs at 10 ns, and the ring ports are the ring clock's (run top-50's
+# tree left the leaves of the chains' first registers unpadded, with the
+# other registers on those leaves, among them u_phase.sym_idx[13], which
+# then missed setup at SS by 125.8 ps on the router's parasitics).
 proc port_registers { } {
   set found [dict create]
-  set free {clk ring_clk rst_n ring_rst_n test_mode scan_en}
+  set free {clk ring_clk rst_n ring_rst_n test_mode scan_en ring_frame_i}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if { [$bterm getIoType] != "INPUT" || [$bterm getName] in $free || [$bterm getNet] == "NULL" } {
+    if { [$bterm getIoType] != "INPUT" || [$bterm getName] in $free || [$bterm getNet] == "NULL"
+         || [string match scan_in* [$bterm getName]] || [string match ring_data_i* [$bterm getName]] } {
       continue
     }
     set nets [list [$bterm getNet]]
@@ -360,7 +367,9 @@ proc port_registers { } {
             continue
           }
           if { [string match *DF* [$master getName]] } {
-            dict set found [$inst getName] 1
+            if { [[$iterm getMTerm] getName] ne "SI" } {
+              dict set found [$inst getName] 1
+            }
             continue
           }
           foreach output [$inst getITerms] {
