@@ -10,7 +10,7 @@ once at its start on the same lane and passed with the figures already in
 and the detailed route at twelve.
 
 The changes, read from run top-49's databases (commit messages of 6e31b4d,
-a223edd and 7e6491c):
+a223edd and 717d862):
 
 * ``u_smp.valid``'s leaf net took four of the tree's level buffers, aimed at
   the ``clk`` registers' 90th percentile, and stood 95 ps after the register
@@ -86,7 +86,7 @@ stood at -125.8 ps after the two hold sessions at FF, on
 ``u_phase.pos[9]`` into ``u_phase.sym_idx[13]``, whose clock stood at
 489.6 ps against its launch's 702.5 ps: the port rule had taken the scan
 inputs too, so the leaves of the chains' first registers, with the other
-registers on them, were not padded. 7e6491c limits it to the functional
+registers on them, were not padded. 717d862 limits it to the functional
 data ports; this run routed the tree as it was.
 
 Detailed route
@@ -101,7 +101,7 @@ written.
 Trial top-50a
 -------------
 
-The flow of 7e6491c from the same placement, in a scratch folder at three
+The flow of 717d862 from the same placement, in a scratch folder at three
 threads, to the repair after the global route. The tree left the leaves of
 132 port registers (21 leaf nets) off the level padding, where top-50's
 took 189 (26). After the repair sessions after the tree: setup at SS
