@@ -89,24 +89,74 @@ inputs too, so the leaves of the chains' first registers, with the other
 registers on them, were not padded. 717d862 limits it to the functional
 data ports; this run routed the tree as it was.
 
-Detailed route
---------------
+Detailed route, ECO and sign-off
+--------------------------------
 
-Violations after each of the first nine passes at twelve threads: 55,093,
-18,446, 16,781, 7,715, 5,798, 4,841, 3,889, 3,231 and 2,954 (run top-49:
-1,943 after nine, 1,569 after ten). The route, the ECO, the sign-off and
-the project's checks of this run had not ended when this record was
-written.
+Violations after each of the ten passes at twelve threads: 55,093, 18,446,
+16,781, 7,715, 5,798, 4,841, 3,889, 3,231, 2,954 and 2,655 (run top-49:
+1,569 after ten). The ECO's swaps took setup at SS from -317.0 to
+-152.6 ps; hold at FF stayed near -20 ps in both modes.
+
+The top's sign-off (``signoff run``, 20:42): SIGNOFF FAIL. Against run
+top-49 and run top-44:
+
+======================  ===================  ===================  ===================
+figure                  top-44               top-49               top-50
+======================  ===================  ===================  ===================
+setup at SS             -98.8 ps, 28         -44.5 ps, 136        -150.3 ps, 136
+hold at SS              +18.4 ps             -44.0 ps, 1          -6.5 ps, 3
+hold at TT              -6.9 ps, 2           -40.2 ps, 1          -13.3 ps, 10
+hold at FF              -24.7 ps, 28         -34.5 ps, 175        -20.1 ps, 201
+removal in shift        met                  -78.1 ps, 4          met
+recovery at SS          met                  met                  -152.6 ps, 2
+pulse width at SS       met                  -31.1 ps, 2          met
+clock slew              110.0 ps             399.2 ps, 35 pins    303.6 ps, 1 pin
+slew pins at SS         900                  1,073                959
+port skew at SS         130.4 ps             112.2 ps             133.1 ps
+IR drop VSS             1.99%                2.20%                2.91%, over 2.5%
+routing violations      5,006                1,487                2,601
+lvs shorts              90                   50                   100
+======================  ===================  ===================  ===================
+
+What each line shows:
+
+* Hold at SS and TT is now within 13.3 ps (top-49: the port path at
+  -44.0 ps); its worst is ``u_det/arm_idx[4]`` into
+  ``u_phase.arm_target[4]``. Hold at FF is -20.1 ps at a bank's write data
+  into its macro, on more endpoints than before.
+* Removal in shift and the pulse width pass. The reset synchronizer's delay
+  cell, however, fails the functional recovery bound: ``rst_n`` has 888.9 ps
+  from the port, counted from the budget's reference at 752.4 ps, and the
+  tree's two hold buffers, the input buffer and the new delay cell on the
+  port's path take 290.6 ps (-152.6 ps). The delay cells are the wrong
+  repair for removal under these constraints.
+* One bank register's clock still stands at 303.6 ps
+  (``u_coef3/word_a[98]``), a register the 30 um rule did not reach; the
+  other 34 pins that stood over it in top-49 are under it.
+* Setup at SS is set by the reset synchronizer into the detector
+  (``u_clk.u_rst_sync.stable`` into ``u_det/corr_val[10]``); the path was
+  not read further.
+* IR drop on VSS 2.91% at ``clkbuf_4_4_0_clk_g`` (104.9, 28.9 um), not
+  read further.
+
+The project's own checks ran after it (scan shift of all 41 chains with
+27,999 scan flops passed); their full results and flat timing were not
+read for this record. The run's sign-off figures are not in
+``runs/signoff.csv``, which keeps run top-49's, since this layout is not
+taken up.
 
 Trial top-50a
 -------------
 
 The flow of 717d862 from the same placement, in a scratch folder at three
-threads, to the repair after the global route. The tree left the leaves of
-132 port registers (21 leaf nets) off the level padding, where top-50's
-took 189 (26). After the repair sessions after the tree: setup at SS
--21.6 ps, hold at SS +15.3 ps and at FF +10.0 ps, the shift mode met,
-48,495 cells. Global route: 153 overflow. Its first session after the
-global route read setup at SS -528.4 ps before and hold at SS -95.7 ps
-after the design repair (160 pins over the slew limit); it had not ended
-when this record was written.
+threads, to the end of the repair after the global route. The tree left
+the leaves of 132 port registers (21 leaf nets) off the level padding,
+where top-50's took 189 (26). After the repair sessions after the tree:
+setup at SS -21.6 ps, hold at SS +15.3 ps and at FF +10.0 ps, the shift
+mode met, 48,495 cells. Global route: 153 overflow. After the six sessions
+setup at SS read -149.3 ps and hold at FF in shift -36.1 ps. The worst
+setup path is ``scan_in[16]`` into ``u_lane4/scan_in[0]``: the port's input
+buffer drives a net to lane A2 that reaches the lane pin with a 730 ps
+edge, which no design repair session buffered, against a budget counted
+from a reference at 730.6 ps. So the port rule was not the only cause of
+top-50's setup; the long scan input nets are the next thing to read.
