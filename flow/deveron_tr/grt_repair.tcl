@@ -122,7 +122,10 @@ if { $step eq "setup" } {
 # and the detailed route, which took one of that tree's nets from 87 to
 # 262 um, left it at -78.1 ps at FF. Delay cells on each port's net to its
 # synchronizer bring removal there to GRT_REPAIR_RESET_MARGIN ps (FF).
-if { $step eq "hold" && $mode eq "shift" } {
+# Off while GRT_REPAIR_RESET_MARGIN is 0: in run top-50 the delay cell on
+# rst_n's net took the functional recovery bound of the port (888.9 ps,
+# counted from the budget's reference) to -152.6 ps at SS.
+if { $step eq "hold" && $mode eq "shift" && $::env(GRT_REPAIR_RESET_MARGIN) > 0 } {
   set reset_margin $::env(GRT_REPAIR_RESET_MARGIN)
   set reset_buffers 0
   foreach port {rst_n ring_rst_n} {
