@@ -347,10 +347,11 @@ estimate_parasitics -placement
 # then missed setup at SS by 125.8 ps on the router's parasitics).
 proc port_registers { } {
   set found [dict create]
-  set free {clk ring_clk rst_n ring_rst_n test_mode scan_en ring_frame_i}
+  set data_ports {smp_data_i* smp_valid_i frm_* div_sync_i}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if { [$bterm getIoType] != "INPUT" || [$bterm getName] in $free || [$bterm getNet] == "NULL"
-         || [string match scan_in* [$bterm getName]] || [string match ring_data_i* [$bterm getName]] } {
+    set name [$bterm getName]
+    if { [$bterm getIoType] != "INPUT" || [$bterm getNet] == "NULL"
+         || ![tcl::mathop::+ {*}[lmap pattern $data_ports {string match $pattern $name}]] } {
       continue
     }
     set nets [list [$bterm getNet]]
@@ -367,9 +368,7 @@ proc port_registers { } {
             continue
           }
           if { [string match *DF* [$master getName]] } {
-            if { [[$iterm getMTerm] getName] ne "SI" } {
-              dict set found [$inst getName] 1
-            }
+            dict set found [$inst getName] 1
             continue
           }
           foreach output [$inst getITerms] {
@@ -837,14 +836,14 @@ set far_left 0
 foreach group $far_groups {
   lassign $group net far
   set gate [first_gate $net]
-  if { $gate == "" || [is_unit_gate $gate] || [slow_arrival [get_pins [$gate getName]/CLK]] == "" } {
+  set target [expr { $gate == "" ? "" : [slow_arrival [get_pins [$gate getName]/CLK]] }]
+  if { $gate == "" || [is_unit_gate $gate] || $target == "" } {
     incr far_left
     continue
   }
   set centre_x [expr { round([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / [llength $far]) }]
   set centre_y [expr { round([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]) }]
   lassign [nearest_register [dict get $registers clk] $centre_x $centre_y] nearest -
-  set target [slow_arrival [get_pins [$gate getName]/CLK]]
   set tap [tap_near $nearest $target]
   set copy [odb::dbInst_create $block [$gate getMaster] far_gate_$far_gates]
   [$copy findITerm CLK] connect $tap

@@ -113,48 +113,6 @@ if { $step eq "setup" } {
   }
 }
 
-# RESET SYNCHRONIZERS IN SHIFT
-# In the shift mode the reset ports reach their synchronizers' reset pins
-# with no delay outside against the clk mean, and the ring synchronizer's
-# clock comes through the ring clock mux's tree, whose two copies, at the
-# hub and in the north strip, are balanced through the crowded column 1:
-# run top-49's shift session met removal there on the router's parasitics,
-# and the detailed route, which took one of that tree's nets from 87 to
-# 262 um, left it at -78.1 ps at FF. Delay cells on each port's net to its
-# synchronizer bring removal there to GRT_REPAIR_RESET_MARGIN ps (FF).
-# Off while GRT_REPAIR_RESET_MARGIN is 0: in run top-50 the delay cell on
-# rst_n's net took the functional recovery bound of the port (888.9 ps,
-# counted from the budget's reference) to -152.6 ps at SS.
-if { $step eq "hold" && $mode eq "shift" && $::env(GRT_REPAIR_RESET_MARGIN) > 0 } {
-  set reset_margin $::env(GRT_REPAIR_RESET_MARGIN)
-  set reset_buffers 0
-  foreach port {rst_n ring_rst_n} {
-    for { set round 0 } { $round < 8 } { incr round } {
-      set short [dict create]
-      foreach path [find_timing_paths -from [get_ports $port] -path_delay min -slack_max $reset_margin \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-        set iterm [sta::sta_to_db_pin [$path pin]]
-        if { $iterm == "NULL" || ![regexp {^u_clk\.u_(ring_)?rst_sync\.} [[$iterm getInst] getName]] } {
-          continue
-        }
-        dict lappend short [[$iterm getNet] getName] [$path pin]
-      }
-      if { [dict size $short] == 0 } {
-        break
-      }
-      dict for {net pins} $short {
-        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pins \
-          -buffer_name reset_delay -net_name reset_delay_net
-        incr reset_buffers
-      }
-    }
-    set worst [lindex [find_timing_paths -from [get_ports $port] -path_delay min \
-                         -to [get_pins -quiet {u_clk.u_rst_sync.*/RESETN u_clk.u_ring_rst_sync.*/RESETN}]] 0]
-    utl::info FLW 988 [format "%s: removal at its synchronizer %.1f ps after the delay cells" \
-      $port [expr { $worst == "" ? 1e9 : [sta::time_sta_ui [$worst slack]] }]]
-  }
-  utl::info FLW 989 "$reset_buffers delay cells at the reset synchronizers, aimed at $reset_margin ps of removal"
-}
 if { [llength $guarded] > 0 } {
   unset_dont_touch $guarded
 }
