@@ -412,6 +412,25 @@ top-13 to top-16 built its clock tree on top-11's placement:
        markers, 50 lvs shorts, hold at FF -34.5 ps (175 endpoints), 1,073
        slew pins at SS; the lane's sign-off passes with its figures
        unchanged (``top-49.rst``)
+   * - top-50
+     - top-49's placement through the tree and repair changes of a223edd
+       (port registers off the level padding, owed-reset registers
+       padded, gate copies for far registers, hold margins and reset delay
+       cells after the global route); not taken up
+     - -22.3 after the tree's repair, -125.8 at the global route after the
+       sessions, -150.3 at sign-off
+     - 136 at sign-off
+     - SIGNOFF FAIL; overflow 205, 2,655 detailed-route violations after
+       ten passes, hold -6.5 ps at SS and -20.1 ps at FF (201 endpoints),
+       removal and pulse width met, recovery of ``rst_n`` -152.6 ps, IR on
+       VSS 2.91%, 959 slew pins, 100 lvs shorts (``top-50.rst``)
+   * - top-50a
+     - trial: top-49's placement on the flow of 717d862, to the end of the
+       repair after the global route
+     - -21.6 after the tree's repair, -149.3 at the global route after the
+       sessions (``scan_in[16]``'s net into lane A2)
+     -
+     - overflow 153 (``top-50.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -442,6 +461,8 @@ design repair after the global route, what top-43's routed top showed, the
 register tree's bands, and the routed top and its sign-off run, of this
 round), ``top-45.rst`` (the global route's overflow from 1,528 to
 110), ``top-46.rst`` (the flow from an empty build folder, column 2's
-tile and the detector's strip),
+tile and the detector's strip), ``top-49.rst`` (the short-reset RTL from
+an empty build folder), ``top-50.rst`` (the tree and repair changes for
+top-49's misses, and trial top-50a),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
