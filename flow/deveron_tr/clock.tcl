@@ -797,6 +797,18 @@ proc pin_centre { iterm } {
   set box [$iterm getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
 }
+# The tree builder's dummy loads (a cell whose outputs drive nothing) hang on
+# leaf nets beside the registers; they do not make a net other than a leaf
+# (run top-50: clkload291 kept u_coef3/word_a[98], 89 um from its driver,
+# out of this step, and its clock edge read 303.6 ps at sign-off).
+proc is_dummy_load { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return 0
+    }
+  }
+  return [expr { ![[$inst getMaster] isBlock] }]
+}
 set register_pins [dict create]
 dict for {clock pins} [::clock_arrival::latencies] {
   dict for {pin corners} $pins {
@@ -818,6 +830,9 @@ foreach net [$block getNets] {
     }
     set master [[$iterm getInst] getMaster]
     set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if { [is_dummy_load [$iterm getInst]] } {
+      continue
+    }
     if { [$master isBlock] || ![string match *DF* [$master getName]] || ![dict exists $register_pins $key] } {
       set leaf 0
       break

@@ -96,6 +96,13 @@ if { $step eq "setup" } {
   # left 2,414 pins over the slew limit), the design repair legalized and
   # routed again after every few buffers and had not ended after 8 to 60
   # minutes, where it takes under ten without (run top-50's starts).
+  # The lanes' timing views give their input pins no slew limit and their
+  # library no default, so a net from a port's input buffer to a lane pin
+  # 190 um away was left to one BUFx2 (trial top-50a: scan_in[16] into lane
+  # A2's scan_in[0], a 730 ps edge at the pin and -149.3 ps of setup at SS).
+  # The design's own bound, the gate library's default of 320 ps, reaches
+  # the lane pins too.
+  set_max_transition 320 [current_design]
   repair_design
   grt_repair_state "after the design repair"
   # Bounded like the setup sessions after the tree (repair.tcl); buffers
@@ -111,6 +118,50 @@ if { $step eq "setup" } {
   if { [catch { repair_timing -hold -hold_margin $margin -max_buffer_percent 1 } message] } {
     utl::warn FLW 985 "$mode $corner: hold repair stopped at its bound: $message"
   }
+}
+
+# RING RESET IN SHIFT
+# In the shift mode ring_rst_n reaches the ring synchronizer's reset pins
+# with no delay outside against the clk mean, and that synchronizer's clock
+# comes through the ring clock mux's tree, whose copies at the hub and in
+# the north strip are balanced through the crowded column 1: run top-49's
+# shift session met removal there on the router's parasitics, and the
+# detailed route, which took one of that tree's nets from 87 to 262 um,
+# left it at -78.1 ps at FF. Delay cells on the port's net to the
+# synchronizer bring removal there to GRT_REPAIR_RESET_MARGIN ps at FF
+# (run top-50: met at sign-off). ring_rst_n's functional bound counts from
+# the ring clock's mean, and held there with the delay cells (run top-50).
+# rst_n takes none: its bound counts from the clk mean, and one delay cell
+# took it to -152.6 ps at SS (run top-50).
+if { $step eq "hold" && $mode eq "shift" } {
+  set reset_margin $::env(GRT_REPAIR_RESET_MARGIN)
+  set reset_buffers 0
+  set sync_pins [get_pins -quiet {u_clk.u_ring_rst_sync.*/RESETN}]
+  if { [llength $sync_pins] != 2 } {
+    utl::error FLW 990 "the ring synchronizer has [llength $sync_pins] reset pins, expected 2"
+  }
+  for { set round 0 } { $round < 8 } { incr round } {
+    set short [dict create]
+    foreach path [find_timing_paths -from [get_ports ring_rst_n] -to $sync_pins -path_delay min \
+                    -slack_max $reset_margin -group_path_count 1000 -endpoint_path_count 1] {
+      set iterm [sta::sta_to_db_pin [$path pin]]
+      dict lappend short [[$iterm getNet] getName] [$path pin]
+    }
+    if { [dict size $short] == 0 } {
+      break
+    }
+    dict for {net pins} $short {
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pins \
+        -buffer_name reset_delay -net_name reset_delay_net
+      incr reset_buffers
+    }
+  }
+  set worst [lindex [find_timing_paths -from [get_ports ring_rst_n] -path_delay min -to $sync_pins] 0]
+  if { $worst == "" } {
+    utl::error FLW 991 "no path from ring_rst_n to the ring synchronizer's reset pins"
+  }
+  utl::info FLW 988 [format "ring_rst_n: %d delay cells, removal at its synchronizer %.1f ps, aimed at %.1f ps" \
+    $reset_buffers [sta::time_sta_ui [$worst slack]] $reset_margin]
 }
 
 if { [llength $guarded] > 0 } {

@@ -74,7 +74,8 @@ top-route: top-grt
 # coefficient banks' scan inputs: on that database it took the shift mode's
 # hold at FF from -24.7 to +0.2 ps with 10 buffers, and setup at SS stayed
 # at -4.8 ps; hold in the shift mode at SS was +9.5 ps before it.
-# The hold sessions at FF keep 5 ps over hold (grt_repair.tcl). A last
+# The hold sessions at FF keep 5 ps over hold, and the shift session brings
+# removal at the ring synchronizer to 80 ps at FF (grt_repair.tcl). A last
 # session repairs hold at SS, which run top-49 missed by 44.0 ps at sign-off
 # at smp_valid_i, -72.2 ps on the router's parasitics before these sessions,
 # none of which read SS hold then.
@@ -91,7 +92,7 @@ top-grt-repair:
 	    name=5_1_$${n}_grt_$${step}_$${mode}_$${corner}; \
 	    GRT_REPAIR_STEP=$$step GRT_REPAIR_MODE=$$mode GRT_REPAIR_IN=$$in GRT_REPAIR_OUT=$(TOP_RESULTS)/$$name.odb \
 	      GRT_REPAIR_GUARD=30 GRT_REPAIR_GUARD_FILE=$(TOP_RESULTS)/5_1_grt_setup_critical.txt \
-	      GRT_REPAIR_HOLD_MARGIN=5 \
+	      GRT_REPAIR_HOLD_MARGIN=5 GRT_REPAIR_RESET_MARGIN=80 \
 	      $(TOP_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/grt_repair.tcl \
 	      RUN_LOG_NAME_STEM=$$name; \
 	    in=$(TOP_RESULTS)/$$name.odb; \
