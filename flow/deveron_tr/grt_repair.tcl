@@ -110,27 +110,10 @@ if { $step eq "setup" } {
   # left 2,414 pins over the slew limit), the design repair legalized and
   # routed again after every few buffers and had not ended after 8 to 60
   # minutes, where it takes under ten without (run top-50's starts).
-  # LANE PINS
-  # The lanes' timing views give their input pins no slew limit and their
-  # library no default, so no design repair saw the nets into them: on run
-  # top-51's global route 949 lane input pins stood over 320 ps at SS, the
-  # synchronized reset into lanes A0 and B0 at 2.7 ns, window bits into
-  # A1 and B1 at 2.1 ns, and scan_in[16]'s net into lane A2 was left to one
-  # BUFx2 (trial top-50a: -149.3 ps of setup at SS there). The design's
-  # own bound, the gate library's default of 320 ps, reaches the lane pins
-  # too. Under it the design repair on the router's parasitics legalized
-  # and routed again after every two buffers (run top-51's first start,
-  # stopped after 17 minutes), so it runs on the placement's estimate,
-  # where the same nets stand over the bound (1,951 lane pins), and the
-  # bound is lifted again for the repair on the router's parasitics.
-  estimate_parasitics -placement
-  set_max_transition 320 [current_design]
-  utl::info FLW 924 "lane pins: [lane_pins_over 320] lane input pins over 320 ps on the placement's estimate"
-  repair_design
-  set_max_transition 100000 [current_design]
-  estimate_parasitics -global_routing
-  utl::info FLW 926 "lane pins: [lane_pins_over 320] lane input pins over 320 ps on the router's parasitics after their design repair"
-  grt_repair_state "after the lane pins' design repair"
+  # The lane input pins stand under the design's slew bound after the
+  # tree's repair (repair.tcl), on the placement's estimate; their count
+  # over it on the router's parasitics is logged here, unrepaired.
+  utl::info FLW 927 "lane pins: [lane_pins_over 320] lane input pins over 320 ps on the router's parasitics"
   repair_design
   grt_repair_state "after the design repair"
   # Bounded like the setup sessions after the tree (repair.tcl); buffers

@@ -27,7 +27,7 @@ set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
   utl::error FLW 950 "the repair reads one corner a session, not '$corner'"
 }
-if { $step ni {balance setup hold} } {
+if { $step ni {balance design setup hold} } {
   utl::error FLW 956 "unknown repair step '$step'"
 }
 
@@ -149,6 +149,47 @@ if { $step eq "balance" } {
   set means [clock_means]
   utl::info FLW 961 [format "after: clk %.1f, clk_div2 %.1f, clk_div4 %.1f ps at SS on the mean" \
     [dict get $means clk] [dict get $means clk_div2] [dict get $means clk_div4]]
+  repair_state after
+  write_db $::env(REPAIR_OUT)
+  exit
+}
+
+# LANE PINS
+# The lanes' timing views give their input pins no slew limit and their
+# library no default, so the design repair at placement did not see the
+# nets into them: on run top-51's global route 949 lane input pins stood
+# over 320 ps at SS, the synchronized reset into lanes A0 and B0 at 2.7 ns,
+# window bits into lanes A1 and B1 at 2.1 ns, and scan_in[16]'s 190 um net
+# into lane A2 had one BUFx2 (trial top-50a: -149.3 ps of setup at SS
+# there). The design step, at SS before the setup step, repairs the design
+# under the design's own slew bound, the gate library's default of 320 ps,
+# which reaches the lane pins too. It runs here, on the placement's
+# estimate, since after the global route each repeater routed again: there
+# the same repair had not ended after 17 minutes (run top-51's first
+# start), and after a first repair on the placement's estimate (1,732
+# buffers in 820 nets, lane pins over the bound from 1,951 to 149 on the
+# router's parasitics) the repair on the router's parasitics had not ended
+# after 15 (its second start).
+proc lane_pins_over { limit } {
+  set count 0
+  foreach pin [get_pins u_lane*/*] {
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew > $limit } {
+      incr count
+    }
+  }
+  return $count
+}
+if { $step eq "design" } {
+  set_max_transition 320 [current_design]
+  utl::info FLW 924 "design: [lane_pins_over 320] lane input pins over 320 ps before the repair"
+  repair_design
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 926 "design: [lane_pins_over 320] lane input pins over 320 ps after it"
   repair_state after
   write_db $::env(REPAIR_OUT)
   exit

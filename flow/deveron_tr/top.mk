@@ -127,7 +127,9 @@ top-final:
 # clocks' gates (repair.tcl): on trial top-41b's tree clk_div2 moved from
 # 718.8 to 591.7 ps on the mean and clk_div4 from 678.6 to 614.7 ps, against
 # clk's 610.7 ps, and setup at SS before the repair from -235.7 to -168.2 ps.
-TOP_REPAIR_STEPS ?= balance:func:slow setup:func:slow hold:func:slow hold:func:fast hold:shift:slow hold:shift:fast \
+# The design step then repairs slew with the lane pins under the design's
+# bound (repair.tcl).
+TOP_REPAIR_STEPS ?= balance:func:slow design:func:slow setup:func:slow hold:func:slow hold:func:fast hold:shift:slow hold:shift:fast \
   setup:func:slow hold:func:fast
 
 top-repair:
