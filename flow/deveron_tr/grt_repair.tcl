@@ -12,8 +12,7 @@
 # On that route it took 2 minutes: WNS -105.0 ps, TNS -1,686.8 ps, the worst
 # paths now in the compactor's drop count; hold at SS moved from -41.1 to
 # -40.8 ps.
-# GRT_REPAIR_STEP setup does that, at SS alone, after a design repair for
-# slew and capacitance on the same parasitics. GRT_REPAIR_STEP hold, at one
+# GRT_REPAIR_STEP setup does that, at SS alone. GRT_REPAIR_STEP hold, at one
 # corner, repairs hold the same way, and leaves alone the nets of the paths
 # that the last setup step found within GRT_REPAIR_GUARD ps of failing at SS
 # (GRT_REPAIR_GUARD_FILE), as the repair after the tree does (repair.tcl).
@@ -99,23 +98,17 @@ if { $step eq "hold" } {
 
 global_route -start_incremental
 if { $step eq "setup" } {
-  # The design repair at placement times the placement's estimate, by
-  # which the window's drivers met the slew limit: on trial top-42g's
-  # global route, 703 pins stood over it at SS, among them the bank's
-  # INVx2 drivers of bits that climb 200 um to three lanes (600 ps), and
-  # run top-43's sign-off counted 1,269. The design repair runs here again
-  # on the router's parasitics first (703 to 204 on that route).
-  # The design repair here takes no slew margin and no fanout bound. With
-  # a 20% slew margin, or with fanout bounded at 64 (whose new buffers
-  # left 2,414 pins over the slew limit), the design repair legalized and
-  # routed again after every few buffers and had not ended after 8 to 60
-  # minutes, where it takes under ten without (run top-50's starts).
-  # The lane input pins stand under the design's slew bound after the
-  # tree's repair (repair.tcl), on the placement's estimate; their count
-  # over it on the router's parasitics is logged here, unrepaired.
+  # No design repair runs here. On the router's parasitics it legalized
+  # the whole die and routed again after each repeater: with a 20% slew
+  # margin, or fanout bounded at 64, it had not ended after 8 to 60 minutes
+  # (run top-50's starts), and on run top-51's route, after the lane pins'
+  # step (repair.tcl) had added 1,692 buffers, it had legalized 21 times in
+  # 11 minutes when it was stopped, with 380 pins over the slew limit at SS
+  # (592 on the same tree without that step). The window's bits into the
+  # lanes, whose INVx2 drivers it had served (trial top-42g: 703 pins to
+  # 204), are now buffered by that step. The lane pins still over the bound
+  # on the router's parasitics are counted.
   utl::info FLW 927 "lane pins: [lane_pins_over 320] lane input pins over 320 ps on the router's parasitics"
-  repair_design
-  grt_repair_state "after the design repair"
   # Bounded like the setup sessions after the tree (repair.tcl); buffers
   # are not removed, so that the hold buffers stay.
   repair_timing -setup -skip_gate_cloning -skip_buffer_removal -max_iterations 1500

@@ -65,10 +65,7 @@ top-route: top-grt
 # global route: setup at SS -318.7 ps (TNS -31,675.9 ps) before, -17.4 ps
 # after the first session; hold at FF -28.0 ps before the second and
 # -3.9 ps after it, setup at SS then -54.7 ps; after the last two, setup at
-# SS -8.8 ps, hold at FF +0.6 ps and at SS +12.5 ps. With the design repair
-# at the head of each setup session (grt_repair.tcl), on the same route:
-# 703 pins over the slew limit at SS before, 174 after the four sessions,
-# setup at SS -4.8 ps and hold at FF +0.2 ps, 48,759 cells (48,568).
+# SS -8.8 ps, hold at FF +0.6 ps and at SS +12.5 ps.
 # A last session repairs hold at FF in the shift mode, which run top-43's
 # sign-off found short at 131 output ports (-11.5 ps at FF) and at the
 # coefficient banks' scan inputs: on that database it took the shift mode's
