@@ -431,6 +431,18 @@ top-13 to top-16 built its clock tree on top-11's placement:
        sessions (``scan_in[16]``'s net into lane A2)
      -
      - overflow 153 (``top-50.rst``)
+   * - top-51
+     - top-49's placement through the flow of daf1ab7 from the tree (lane
+       pins under the design's slew bound after the tree, far registers
+       past dummy loads, delay cells for ``ring_rst_n`` alone, no design
+       repair after the global route); not taken up
+     - -22.1 after the tree's repair, -197.3 at the global route after the
+       sessions, -141.9 at sign-off
+     - 59 at sign-off
+     - SIGNOFF FAIL; overflow 457, 3,191 detailed-route violations after
+       ten passes, clock slew, pulse width and removal met, hold -5.3 ps
+       at SS, -22.4 ps at TT and -56.0 ps at FF (124 endpoints), 808 slew
+       pins, IR on VSS 2.68%, 64 lvs shorts (``top-51.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -463,6 +475,7 @@ round), ``top-45.rst`` (the global route's overflow from 1,528 to
 110), ``top-46.rst`` (the flow from an empty build folder, column 2's
 tile and the detector's strip), ``top-49.rst`` (the short-reset RTL from
 an empty build folder), ``top-50.rst`` (the tree and repair changes for
-top-49's misses, and trial top-50a),
+top-49's misses, and trial top-50a), ``top-51.rst`` (the lane pins under
+the slew bound, and the gate copies past dummy loads),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
