@@ -161,9 +161,17 @@ pins.) What each line shows:
   ``we_in``, the path with the first FF hold session's cells on the write
   enable's trunk (above); 59 endpoints.
 * Hold at FF -56.0 ps on a bank's write data into its macro
-  (``u_coef2/word_a[49]`` into ``wd_in[49]``), 124 endpoints; at TT
-  -22.4 ps on ``u_set.epoch`` into the detector's ``epoch_seen``; at SS
-  -5.3 ps into a scan input of the detector. Not read further.
+  (``u_coef2/word_a[49]`` into ``wd_in[49]``), 124 endpoints. Read in
+  sign-off's FF report: the word register's clock stands at 443.7 ps, the
+  macro's at 700.6 ps. The macro clock step hung ``u_coef2/u_ram_a``'s
+  buffer (``macro_clock50054`` at 16.5, 215.5 um, west of lane A0) on a
+  register net 118.2 um away (the tree's log), whose driver
+  ``wire50082`` (117.2, 214.1 um, east of lane A0) takes 202.6 ps at FF,
+  and the wire across the lane to the macro's buffer and on to its pin
+  arrives with a 181 ps edge. The same buffer is where sign-off finds the
+  worst VDD drop (1.04%). At TT -22.4 ps on ``u_set.epoch`` into the
+  detector's ``epoch_seen``; at SS -5.3 ps into a scan input of the
+  detector; those two were not read further.
 * Port skew 156.0 ps (``u_hist.newer[55]`` at 524.7 ps against a mean of
   680.8 ps).
 * IR drop on VSS 2.68% at ``clkbuf_4_4_0_clk_g`` (104.9, 28.9 um), the
@@ -173,6 +181,25 @@ pins.) What each line shows:
 So this layout is not taken up: setup at SS and hold at TT and FF end
 worse than run top-49's or top-44's, and the IR drop fails. The run's
 sign-off figures are not in ``runs/signoff.csv``, which keeps run
-top-49's. The project's own checks on its final database: lane-check and
-its fail test, the lane's scan shift, the four-state reset simulation and
-the top's floorplan check and its fail test passed; the rest are below.
+top-49's. The project's own checks on its final database, each run in
+full: lane-check and its fail test, the lane's scan shift (4 chains), the
+four-state reset simulation, the top's floorplan check and its fail test,
+and the top's scan shift (41 chains, 27,999 scan flops with the lanes')
+and its fail test passed; flat timing failed on the misses below, and its
+fail test failed the delayed lane, as it must. The clock-pair table
+written from these reports was not kept, since the layout is not taken
+up.
+
+Flat timing (``make flat-timing`` on this run's sign-off netlists and
+parasitics): setup within ``clk`` -155.9 ps at SS (top-49: -243.0 ps),
+-84.3 ps from ``clk`` into ``clk_div2``, -33.4 ps into ``clk_div4`` and
+-110.0 ps from ``clk_div4`` into ``clk``; hold within ``clk`` -27.8 ps at
+SS and -56.0 ps at FF in function (top-49: -106.0 and -97.6 ps), -24.6 ps
+at SS and -56.0 ps at FF in shift (top-49: -132.3 ps at FF), -36.0 ps from
+``clk`` into ``clk_div4`` at FF; insertion 672.8 ps at the latest lane
+``clk`` flop (top-49: 688.2 ps) and 800.4 ps for ``clk_div4`` at the top
+(717.0 ps); skew within ``clk`` 490.0 ps at SS (top-49: 348.3 ps; top-44:
+260.6 ps), within ``ring_clk`` 151.1 ps, within ``clk_div4`` 134.5 ps, and
+up to 281.2 ps at a crossing pair (``u_det/frm_sym_idx_o[14]`` into
+``u_coef6/word_a[2]``, ``clk_div4`` to ``clk``). The skew figures were not
+traced to their registers beyond the pairs that the report names.
