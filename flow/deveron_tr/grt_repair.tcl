@@ -69,20 +69,6 @@ proc grt_repair_state { when } {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
     [llength [[ord::get_db_block] getInsts]]]
 }
-# Lane input pins whose edge at SS is slower than LIMIT ps.
-proc lane_pins_over { limit } {
-  set count 0
-  foreach pin [get_pins u_lane*/*] {
-    if { [get_property $pin direction] ne "input" } {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if { $slew ne "" && $slew > $limit } {
-      incr count
-    }
-  }
-  return $count
-}
 estimate_parasitics -global_routing
 grt_repair_state "before the repair"
 

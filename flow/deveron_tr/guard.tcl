@@ -1,4 +1,5 @@
-# SETUP-CRITICAL NETS, SHARED BY THE REPAIR SESSIONS
+# SHARED BY THE REPAIR SESSIONS
+# SETUP-CRITICAL NETS
 # A setup session writes the nets of the paths that end within a guard of
 # failing setup, and the hold sessions after it leave them alone
 # (repair.tcl after the tree, grt_repair.tcl after the global route).
@@ -46,4 +47,21 @@ proc read_setup_critical_nets { file } {
   }
   close $stream
   return $nets
+}
+
+# LANE PINS
+# The lane input pins whose edge is slower than LIMIT ps at the loaded
+# corner (repair.tcl's design step, grt_repair.tcl's setup sessions).
+proc lane_pins_over { limit } {
+  set count 0
+  foreach pin [get_pins u_lane*/*] {
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew ne "" && $slew > $limit } {
+      incr count
+    }
+  }
+  return $count
 }

@@ -170,19 +170,7 @@ if { $step eq "balance" } {
 # buffers in 820 nets, lane pins over the bound from 1,951 to 149 on the
 # router's parasitics) the repair on the router's parasitics had not ended
 # after 15 (its second start).
-proc lane_pins_over { limit } {
-  set count 0
-  foreach pin [get_pins u_lane*/*] {
-    if { [get_property $pin direction] ne "input" } {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if { $slew ne "" && $slew > $limit } {
-      incr count
-    }
-  }
-  return $count
-}
+source [file join [file dirname [info script]] guard.tcl]
 if { $step eq "design" } {
   set_max_transition 320 [current_design]
   utl::info FLW 924 "design: [lane_pins_over 320] lane input pins over 320 ps before the repair"
@@ -213,7 +201,6 @@ set guard_file [file join [file dirname $::env(REPAIR_OUT)] 4_2_setup_critical.t
 # (u_phase.loop_step[118], trial top-42). With 30 ps (trial top-42g) the
 # repair ended at -7.8 ps of setup at SS and +10.0 ps of hold at FF.
 set guard [expr { [info exists ::env(REPAIR_SETUP_GUARD)] ? $::env(REPAIR_SETUP_GUARD) : 30 }]
-source [file join [file dirname [info script]] guard.tcl]
 set guarded {}
 if { $step eq "hold" && [file exists $guard_file] } {
   set guarded [read_setup_critical_nets $guard_file]
