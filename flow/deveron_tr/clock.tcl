@@ -487,14 +487,19 @@ proc tap_near { net target } {
 }
 
 # MACRO CLOCK PINS
-# Each macro's clock pin hangs above the leaf net of the nearest register
-# that only the clk branch's gate feeds, at the net whose arrival at the slow
-# corner comes closest to 40 ps before the earliest of the registers that
-# drive its write data. Hung on that leaf net itself, the macros stood 136 ps
-# after their write registers at FF (trial top-35, u_coef4's bank A), and
-# their 50 ps of hold on every data pin made 1,990 of the 2,870 hold misses
-# at FF after the tree, which the repair met with about 2,300 buffers in the
-# channels beside the macros.
+# Each macro's clock pin hangs on the clk branch where its own write
+# registers take their clock: the net into the load-enable gate of the
+# nearest of them (or that register's leaf net, where no such gate stands
+# between it and the clk branch's gate), or above it, at the net whose
+# arrival at the slow corner comes closest to 40 ps before the earliest of
+# those registers. Hung on the leaf net of the nearest register that the
+# clk branch's gate alone feeds, the macros stood 136 ps after their write
+# registers at FF (trial top-35, u_coef4's bank A), and their 50 ps of hold
+# on every data pin made 1,990 of the 2,870 hold misses at FF after the
+# tree; and at the die's west edge that register stood 118.2 um away across
+# lane A0, where the write registers' own gates stand beside the macro
+# (run top-51: u_coef2/u_ram_a's clock 257 ps after its write registers at
+# FF at sign-off, -56.0 ps of hold).
 proc register_behind { iterm } {
   set net [$iterm getNet]
   for { set level 0 } { $level < 4 && $net != "NULL" } { incr level } {
@@ -527,23 +532,45 @@ foreach entry $::macro_clock_pins {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
   set box [$pin getBBox]
-  lassign [nearest_register [dict get $registers clk] \
-    [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]] best distance
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set writes {}
+  set best ""
+  set distance ""
   for { set bit 0 } { $bit < 128 } { incr bit 9 } {
     set register [register_behind [$inst findITerm wd_in\[$bit\]]]
-    if { $register != "" && [dict exists $register_arrival [$register getName]] } {
-      lappend writes [dict get $register_arrival [$register getName]]
+    if { $register == "" || ![dict exists $register_arrival [$register getName]] } {
+      continue
+    }
+    lappend writes [dict get $register_arrival [$register getName]]
+    set source [[$register findITerm CLK] getNet]
+    set gate [first_gate $source]
+    set place $register
+    if { $gate != "" && ![is_unit_gate $gate] } {
+      set source [[$gate findITerm CLK] getNet]
+      set place $gate
+    }
+    if { [gated_by $source] != [dict get $gates clk] } {
+      continue
+    }
+    lassign [$place getLocation] x y
+    set reach [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $best == "" || $reach < $distance } {
+      set best $source
+      set distance $reach
     }
   }
   if { [llength $writes] == 0 } {
     utl::error FLW 945 "$name: no register found behind its write data"
   }
+  if { $best == "" } {
+    utl::error FLW 930 "$name: none of its write registers takes its clock from the clk branch"
+  }
   set target [expr { [tcl::mathfunc::min {*}$writes] - $macro_lead }]
   dict set macro_targets $name $target
   set tap [tap_near $best $target]
   $pin connect $tap
-  utl::info FLW 911 [format "%s clock from %s, above the register net %s %.1f um away, aimed at %.1f ps" \
+  utl::info FLW 911 [format "%s clock from %s, above its write registers' net %s %.1f um away, aimed at %.1f ps" \
     $name [$tap getName] [$best getName] [expr { double($distance) / $dbu }] $target]
 }
 # A buffer of its own drives each pin from the nearest rows.

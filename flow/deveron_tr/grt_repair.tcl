@@ -13,9 +13,10 @@
 # paths now in the compactor's drop count; hold at SS moved from -41.1 to
 # -40.8 ps.
 # GRT_REPAIR_STEP setup does that, at SS alone. GRT_REPAIR_STEP hold, at one
-# corner, repairs hold the same way, and leaves alone the nets of the paths
-# that the last setup step found within GRT_REPAIR_GUARD ps of failing at SS
-# (GRT_REPAIR_GUARD_FILE), as the repair after the tree does (repair.tcl).
+# corner, repairs hold the same way, and leaves alone the nets whose driver
+# the last setup step found under GRT_REPAIR_GUARD ps of setup slack at SS
+# (GRT_REPAIR_GUARD_FILE; guard.tcl says why every net and not only the
+# worst path's), and the nets shared by two or more macros' inputs.
 # GRT_REPAIR_MODE, func unless set, picks the constraints: func the flow's,
 # shift the shift mode's (hold only).
 # The sessions and their order are the Makefile's (top-grt-repair).
@@ -80,6 +81,11 @@ if { $step eq "hold" } {
     set_dont_touch $guarded
   }
   utl::info FLW 984 "hold: [llength $guarded] setup-critical nets left alone"
+  set shared [shared_macro_nets]
+  foreach net $shared {
+    $net setDoNotTouch 1
+  }
+  utl::info FLW 992 "hold: [llength $shared] nets shared by two or more macros left alone"
 }
 
 global_route -start_incremental
@@ -105,6 +111,19 @@ if { $step eq "setup" } {
   # within 15 ps at FF, more than the session's bound of buffers. At SS
   # without one, since each buffer there costs setup at the same corner.
   set margin [expr { $corner eq "fast" ? $::env(GRT_REPAIR_HOLD_MARGIN) : 0 }]
+  # The crossings from clk into the divided clocks read worse at TT than at
+  # SS, since the divided clocks' gates and trees stand apart from clk's:
+  # run top-51's sign-off read u_set.epoch into u_det/epoch_seen (clk to
+  # clk_div4) at -1.0 ps at SS and -22.4 ps at TT, and the two hold misses
+  # at SS were both such crossings. No session reads TT, so at SS these
+  # pairs are repaired to GRT_REPAIR_CROSSING_MARGIN ps more than the
+  # constraints' 10 ps of hold uncertainty. That covers the corners'
+  # difference, not the detailed route's: on top-51's global route the same
+  # path read +37.5 ps at SS.
+  if { $corner eq "slow" && $mode eq "func" } {
+    set_clock_uncertainty -hold [expr { 10.0 + $::env(GRT_REPAIR_CROSSING_MARGIN) }] \
+      -from [get_clocks clk] -to [get_clocks {clk_div2 clk_div4}]
+  }
   if { [catch { repair_timing -hold -hold_margin $margin -max_buffer_percent 1 } message] } {
     utl::warn FLW 985 "$mode $corner: hold repair stopped at its bound: $message"
   }
@@ -157,6 +176,11 @@ if { $step eq "hold" && $mode eq "shift" } {
 if { [llength $guarded] > 0 } {
   unset_dont_touch $guarded
 }
+if { $step eq "hold" } {
+  foreach net $shared {
+    $net setDoNotTouch 0
+  }
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_repair_congestion.rpt
 estimate_parasitics -global_routing
@@ -164,9 +188,9 @@ grt_repair_state "after the repair"
 
 if { $step eq "setup" } {
   set guard $::env(GRT_REPAIR_GUARD)
-  lassign [setup_critical_nets $guard] path_count names
+  lassign [setup_guarded_nets $guard] path_count names
   write_setup_critical_nets $guard_file $names
-  utl::info FLW 986 "setup: $path_count endpoints within $guard ps of failing, [llength $names] nets written to $guard_file"
+  utl::info FLW 986 "setup: $path_count endpoints within $guard ps of failing, [llength $names] nets under $guard ps written to $guard_file"
 }
 
 # The lanes go back on their abstract, and the guides are written for the

@@ -13,12 +13,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # um), where the spine's and the lower channel's rails end: at a pitch of
 # 10.8 um the nearest VDD strap stood 6.5 um from the rails' ends, and two
 # clock buffers there read 3.67% of static drop in run top-28's sign-off,
-# against 2.5%. At 10.272 um the eleventh pair stands at 104.45 um (VSS) and
-# 105.54 um (VDD), and the first stays at the die's west edge.
+# against 2.5%. At 10.272 um the eleventh pair stands at 104.75 um (VSS) and
+# 105.84 um (VDD), and the first stays at the die's west edge. The sample
+# port's pins reach 0.3 um into the die from that edge on M4 and M6, 0.43 um
+# apart; with the VSS strap at 104.45 um its via stacks met them, and the
+# grid left out the stack on every fourth VSS rail (26.73 and 28.89 um among
+# them), whose current then ran 10 um along the rail to the next strap: run
+# top-51 read 2.68% on VSS at clkbuf_4_4_0_clk_g on the rail at 28.89 um,
+# twice the drop of the rails beside it. The offset of 2.3 um keeps the
+# stacks 0.12 um clear of the pins.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.272 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.272 -offset 2.3
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 

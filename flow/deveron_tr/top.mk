@@ -75,7 +75,17 @@ top-route: top-grt
 # removal at the ring synchronizer to 80 ps at FF (grt_repair.tcl). A last
 # session repairs hold at SS, which run top-49 missed by 44.0 ps at sign-off
 # at smp_valid_i, -72.2 ps on the router's parasitics before these sessions,
-# none of which read SS hold then.
+# none of which read SS hold then; it repairs the crossings from clk into
+# the divided clocks to 25 ps over their hold, for TT, which no session
+# reads. The hold sessions leave the nets shared by several macros alone,
+# and every net with less than TOP_GRT_GUARD ps of setup slack at SS in the
+# last setup session (guard.tcl): on run top-52's global route, with the
+# worst paths' nets within 30 ps left alone, the second hold session at FF
+# put three delay cells (387 ps at SS) on u_phase.pos[20]'s paths and setup
+# at SS fell from -23.0 to -171.6 ps; with every net under 250 ps left
+# alone it stayed at -23.5 ps, and hold at FF ended at -23.4 ps on four
+# endpoints whose nets the guard held (-9.6 ps before).
+TOP_GRT_GUARD ?= 250
 TOP_GRT_REPAIR_STEPS ?= setup:func:slow hold:func:fast setup:func:slow hold:func:fast hold:shift:fast \
   hold:func:slow
 
@@ -88,8 +98,8 @@ top-grt-repair:
 	    step=$${item%%:*}; rest=$${item#*:}; mode=$${rest%:*}; corner=$${rest#*:}; n=$$((n + 1)); \
 	    name=5_1_$${n}_grt_$${step}_$${mode}_$${corner}; \
 	    GRT_REPAIR_STEP=$$step GRT_REPAIR_MODE=$$mode GRT_REPAIR_IN=$$in GRT_REPAIR_OUT=$(TOP_RESULTS)/$$name.odb \
-	      GRT_REPAIR_GUARD=30 GRT_REPAIR_GUARD_FILE=$(TOP_RESULTS)/5_1_grt_setup_critical.txt \
-	      GRT_REPAIR_HOLD_MARGIN=5 GRT_REPAIR_RESET_MARGIN=80 \
+	      GRT_REPAIR_GUARD=$(TOP_GRT_GUARD) GRT_REPAIR_GUARD_FILE=$(TOP_RESULTS)/5_1_grt_setup_critical.txt \
+	      GRT_REPAIR_HOLD_MARGIN=5 GRT_REPAIR_RESET_MARGIN=80 GRT_REPAIR_CROSSING_MARGIN=25 \
 	      $(TOP_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/grt_repair.tcl \
 	      RUN_LOG_NAME_STEM=$$name; \
 	    in=$(TOP_RESULTS)/$$name.odb; \
