@@ -443,6 +443,19 @@ top-13 to top-16 built its clock tree on top-11's placement:
        ten passes, clock slew, pulse width and removal met, hold -5.3 ps
        at SS, -22.4 ps at TT and -56.0 ps at FF (124 endpoints), 808 slew
        pins, IR on VSS 2.68%, 64 lvs shorts (``top-51.rst``)
+   * - top-52
+     - make signoff from an empty build folder on 1d7a27e (macro clocks
+       from their write registers' gates, the VSS stacks off the sample
+       pins, hold after the global route guarded by every net's setup
+       slack), on top-49's placement
+     - -18.7 after the tree's repair, -23.5 at the global route after the
+       sessions, -58.6 at sign-off
+     - 62 at sign-off
+     - SIGNOFF OPEN; overflow 295, 2,548 detailed-route violations after
+       nine passes, hold met at SS, -7.6 ps at TT (1 endpoint) and
+       -24.2 ps at FF (114), removal in shift -23.8 ps at FF, pulse width
+       and clock slew met, 684 slew pins, IR on VSS 1.69%, 54 lvs shorts
+       (``top-52.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -470,12 +483,14 @@ window by pin, the divided clocks balanced at one corner), ``top-43.rst``
 (the repair after the global route, the ECO of flavour swaps, and the
 routed top and its sign-off run, of an earlier round), ``top-44.rst`` (the
 design repair after the global route, what top-43's routed top showed, the
-register tree's bands, and the routed top and its sign-off run, of this
-round), ``top-45.rst`` (the global route's overflow from 1,528 to
+register tree's bands, and the routed top and its sign-off run, of an
+earlier round), ``top-45.rst`` (the global route's overflow from 1,528 to
 110), ``top-46.rst`` (the flow from an empty build folder, column 2's
 tile and the detector's strip), ``top-49.rst`` (the short-reset RTL from
 an empty build folder), ``top-50.rst`` (the tree and repair changes for
 top-49's misses, and trial top-50a), ``top-51.rst`` (the lane pins under
-the slew bound, and the gate copies past dummy loads),
+the slew bound, and the gate copies past dummy loads), ``top-52.rst`` (the
+macro clocks from the write registers' gates, the guard of the hold
+sessions, and the routed top and its sign-off run, of this round),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).

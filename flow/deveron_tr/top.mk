@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-replace top-check top-report top-image \
-  top-cts top-repair top-grt top-grt-repair top-route top-eco top-final top-gds top-views top-routed-image top-congestion-map top-channel-tracks
+  top-cts top-repair top-grt top-grt-repair top-route top-eco top-eco-insert top-final top-gds top-views top-routed-image top-congestion-map top-channel-tracks
 
 # LANE VIEWS
 # Written from the lane flow's latest database until its own abstract exists.
@@ -187,6 +187,44 @@ top-eco:
 	  done; \
 	  cp $$in $(TOP_RESULTS)/5_route.odb; \
 	  touch $(TOP_RESULTS)/5_4_eco_done; \
+	fi
+
+# DELAY CELLS AT HOLD ENDPOINTS ON THE ROUTED TOP
+# After the swaps, the endpoints that still miss hold get delay cells on
+# their own pins (eco_insert.tcl): a session for each corner and mode counts
+# them, and the last, at SS, puts the largest count on each pin unless
+# setup there would fall under the guard, and routes the changed nets. It
+# runs again whenever the swaps' result is newer than its own.
+TOP_ECO_INSERT_STEPS ?= plan:func:fast plan:shift:fast plan:func:typical plan:shift:typical \
+  plan:func:slow plan:shift:slow apply:func:slow
+TOP_ECO_INSERT_CELL ?= HB1xp67_ASAP7_75t_R
+TOP_ECO_INSERT_MARGIN ?= 5
+TOP_ECO_INSERT_MAX ?= 6
+TOP_ECO_INSERT_SETUP_GUARD ?= 5
+TOP_TYPICAL_LIBS = $$(call gate_libs,$$(TC_NLDM_LIB_FILES)) $$(RAM_LIB) $$(LANE_VIEWS)/deveron_lane_typical.lib
+
+top-eco-insert:
+	set -e; \
+	if [ ! -f $(TOP_RESULTS)/5_5_insert_done ] || [ $(TOP_RESULTS)/5_5_insert_done -ot $(TOP_RESULTS)/5_4_eco_done ]; then \
+	  if [ ! -f $(TOP_RESULTS)/5_5_insert_in.odb ] || [ $(TOP_RESULTS)/5_5_insert_in.odb -ot $(TOP_RESULTS)/5_4_eco_done ]; then \
+	    cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_insert_in.odb; \
+	  fi; \
+	  in=$(TOP_RESULTS)/5_5_insert_in.odb; n=0; \
+	  rm -f $(TOP_RESULTS)/5_5_insert_plan.txt; touch $(TOP_RESULTS)/5_5_insert_plan.txt; \
+	  for item in $(TOP_ECO_INSERT_STEPS); do \
+	    step=$${item%%:*}; rest=$${item#*:}; mode=$${rest%:*}; corner=$${rest#*:}; n=$$((n + 1)); \
+	    name=5_5_$${n}_insert_$${step}_$${mode}_$${corner}; \
+	    ECO_IN=$$in ECO_OUT=$(TOP_RESULTS)/$$name.odb ECO_INSERT_STEP=$$step ECO_INSERT_MODE=$$mode \
+	      ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef ECO_INSERT_PLAN=$(TOP_RESULTS)/5_5_insert_plan.txt \
+	      ECO_INSERT_CELL=$(TOP_ECO_INSERT_CELL) ECO_INSERT_MARGIN=$(TOP_ECO_INSERT_MARGIN) \
+	      ECO_INSERT_MAX=$(TOP_ECO_INSERT_MAX) ECO_INSERT_SETUP_GUARD=$(TOP_ECO_INSERT_SETUP_GUARD) \
+	      $(TOP_ORFS) NUM_CORES=$$([ $$step = apply ] && echo $(TOP_ROUTE_CORES) || echo $(TOP_CORES)) \
+	      CORNERS=$$corner TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' \
+	      run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/eco_insert.tcl RUN_LOG_NAME_STEM=$$name; \
+	    if [ $$step = apply ]; then in=$(TOP_RESULTS)/$$name.odb; fi; \
+	  done; \
+	  cp $$in $(TOP_RESULTS)/5_route.odb; \
+	  touch $(TOP_RESULTS)/5_5_insert_done; \
 	fi
 
 # GDS
