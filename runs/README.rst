@@ -456,6 +456,14 @@ top-13 to top-16 built its clock tree on top-11's placement:
        -24.2 ps at FF (114), removal in shift -23.8 ps at FF, pulse width
        and clock slew met, 684 slew pins, IR on VSS 1.69%, 54 lvs shorts
        (``top-52.rst``)
+   * - top-52e
+     - trial: top-52's routed database after the swaps, delay cells at the
+       hold endpoints' pins (``eco_insert.tcl``, ``top-52.rst``); stopped
+     - -58.6 before the cells
+     -
+     - 274 cells on 233 endpoints; the route of the changed nets stopped
+       twice on a pin without access (DRT-1231), 10,151 violations after
+       the first pass of the third route, stopped (``top-52.rst``)
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global

@@ -216,6 +216,47 @@ shift (41 chains, 27,999 scan flops with the lanes') and its fail test
 passed; flat timing failed on the misses above, and its fail test failed
 the delayed lane, as it must.
 
+Trial top-52e: delay cells at the hold endpoints
+------------------------------------------------
+
+``make top-eco-insert`` (``eco_insert.tcl``) ran on a copy of this run's
+routed database after the swaps, in a scratch build folder; the last
+session ran the script as committed in edb3859, the counting sessions an
+earlier copy that differed only in how it read back the names of the new
+cells. The counting sessions, one corner and mode each, on the routed
+database's extraction:
+
+==============  =========================  =========  ======================
+session         hold before                endpoints  cells, hold after
+==============  =========================  =========  ======================
+func, FF        -24.2 ps, TNS -805.4 ps    217        295, -0.5 ps
+shift, FF       -24.2 ps, TNS -755.0 ps    187        262, -0.5 ps
+func, TT        -7.6 ps                    3          4, +5.2 ps
+shift, TT       -11.0 ps (removal)         8          9, +4.2 ps
+func, SS        +5.3 ps                    0          0
+shift, SS       +5.3 ps                    0          0
+==============  =========================  =========  ======================
+
+(endpoints under 5 ps of hold slack; HB1xp67 cells, at most six on a pin.)
+The last session, at SS, put 274 cells on 233 endpoints and refused 34 for
+setup. Its own legalizer placed them (the detailed placer, with every
+other cell held, placed none of them, DPL-0036, and left free it moved six
+routed cells for one new one); the farthest stands 84.8 um from its pin,
+and setup was read with each cell at its pin, before it was placed, so
+the wire to a far cell is not in the setup guard (found by reasoning, not
+measured). The detailed route of the changed nets stopped twice on a pin
+without access, ``DRT-1231``: ``u_comp/sym_data_o[73]``'s scan enable in
+the first pass, and ``u_coef7/word_a[57]``'s data input in the second
+pass of the next route, neither pin on a net the ECO changed. The step
+takes up such a net's wire and routes again, but each new route began
+from a worse state: 6,318 violations after the first pass of the second
+route and 10,151 after that of the third, against 2,548 in the routed
+database. The trial was stopped there, after 45 minutes of routing at
+twelve threads, and nothing of it is in this layout or in ``make
+top-final``. Why the router finds those pins without access, and whether
+taking up the wires around every new cell before the route avoids it,
+was not found.
+
 Taken up
 --------
 

@@ -194,7 +194,10 @@ top-eco:
 # their own pins (eco_insert.tcl): a session for each corner and mode counts
 # them, and the last, at SS, puts the largest count on each pin unless
 # setup there would fall under the guard, and routes the changed nets. It
-# runs again whenever the swaps' result is newer than its own.
+# runs again whenever the swaps' result is newer than its own. It is not in
+# top-final: on run top-52's routed database its route stopped twice on pins
+# without access and grew worse with each new route (trial top-52e,
+# runs/top-52.rst).
 TOP_ECO_INSERT_STEPS ?= plan:func:fast plan:shift:fast plan:func:typical plan:shift:typical \
   plan:func:slow plan:shift:slow apply:func:slow
 TOP_ECO_INSERT_CELL ?= HB1xp67_ASAP7_75t_R
