@@ -204,9 +204,31 @@ the latest lane ``clk`` flop (top-49: 688.2 ps) and 753.1 ps for
 ``u_coef3/word_b[113]`` at 465.1 ps to ``u_coef2/word_a[14]`` at 876.3 ps,
 within ``clk_div4`` 135.2 ps at SS, within ``ring_clk`` 112.8 ps at FF, and
 up to 168.2 ps at a crossing pair (``u_det/frm_sym_idx_o[14]`` into
-``u_coef6/word_a[2]``, ``clk_div4`` to ``clk``). Why the two bank word
-registers stand so far apart was not traced. ``doc/clock_pairs.rst`` is
-written from these reports.
+``u_coef6/word_a[2]``, ``clk_div4`` to ``clk``). ``doc/clock_pairs.rst`` is written from these reports.
+
+Two probes on the final database with its extraction at SS (OpenROAD, the
+functional constraints, outside the flow) read the causes of the setup
+miss, the port skew and the skew within ``clk``:
+
+* ``u_phase.sym_idx[13]``'s leaf net ``clknet_leaf_257_clk_g`` also
+  clocks ``u_smp.valid`` and five ``u_hist.newer`` registers, which take
+  the sample port within a few cells. The level padding leaves such a leaf
+  as it stands, and this one stands about 145 ps before the port
+  registers' mean: ``u_hist.newer[55]`` is sign-off's earliest port
+  register (523.7 ps against their mean of 669.1 ps), and
+  ``u_phase.sym_idx[13]`` on the same leaf misses setup by 58.6 ps. The
+  port registers' leaves are not brought to the mean, and the other
+  registers on them are not padded with the rest. Which step leaves this
+  leaf so early was not traced.
+* ``u_coef2/word_a[14]``'s clock runs from the level-4 buffer through
+  ``u_coef2/wire47899``, a buffer of 16 loads that takes 113 ps, and the
+  bank's load-enable gate ``u_coef2/_658_`` (82 ps). That net is the one
+  into the gates of ``u_coef2``'s write registers, where the macro clock
+  step hung both of the bank's macro buffers, 86.9 and 88.8 um away
+  (above), so the macros' own clock buffers slow the word registers that
+  they are aimed at. ``u_coef3/word_b[113]``, the earliest, comes off
+  another branch of the tree at level 3.
+
 
 The project's own checks on the final database, each run in full by
 ``make signoff``: lane-check and its fail test, the lane's scan shift
