@@ -12,9 +12,9 @@
 # ECO_INSERT_STEP apply, at SS in function, reads the database and the plan,
 # and puts on each pin the largest count that a corner asked for, one cell
 # at a time, taking back a cell that leaves the endpoint's setup slack under
-# ECO_INSERT_SETUP_GUARD ps. It then legalizes the new cells with every
-# other cell held, routes the changed nets globally and in detail, places
-# the fillers again and writes ECO_OUT.
+# ECO_INSERT_SETUP_GUARD ps. It then places the new cells beside their pins
+# without moving any other cell (below), routes the changed nets globally
+# and in detail, places the fillers again and writes ECO_OUT.
 # One corner a session, since with several corners loaded the divided
 # clocks read the other corner's latency up to their gates (repair.tcl).
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -195,13 +195,11 @@ proc place_new_cells { } {
       continue
     }
     set box [$inst getBBox]
-    set index 0
     foreach row $rows {
       lassign $row y0 y1
       if { [$box yMin] < $y1 && [$box yMax] > $y0 } {
         dict lappend taken $y0 [list [$box xMin] [$box xMax]]
       }
-      incr index
     }
   }
   set moved_most 0
@@ -209,12 +207,10 @@ proc place_new_cells { } {
     lassign [$inst getLocation] tx ty
     set width [[$inst getMaster] getWidth]
     set best {}
-    set index 0
     foreach row $rows {
       lassign $row y0 y1 x0 x1 orient site
       set dy [expr { abs($y0 - $ty) }]
       if { $best ne "" && $dy >= [lindex $best 0] } {
-        incr index
         continue
       }
       set used [lsort -integer -index 0 [concat [list [list $x0 $x0]] \
@@ -230,17 +226,16 @@ proc place_new_cells { } {
         if { $x >= $lo && $x + $width <= $hi && $x >= $x0 && $x + $width <= $x1 } {
           set cost [expr { abs($x - $tx) + $dy }]
           if { $best eq "" || $cost < [lindex $best 0] } {
-            set best [list $cost $x $y0 $orient $index]
+            set best [list $cost $x $y0 $orient]
           }
         }
         set edge [expr { max($edge, $s1) }]
       }
-      incr index
     }
     if { $best eq "" } {
       utl::error FLW 968 "no free sites for [$inst getName]"
     }
-    lassign $best cost x y orient index
+    lassign $best cost x y orient
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -264,7 +259,7 @@ foreach name $new_cells {
     }
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_insert_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_insert_congestion.rpt
 source $::env(PROJECT_ROOT)/flow/deveron_tr/groute_post.tcl
 utl::info FLW 996 "apply: wires of $nets nets taken up for the detailed router"
 
