@@ -186,7 +186,7 @@ CI_OUT := build/ci
 .PHONY: ci-function-lane ci-function-top ci-early-lane ci-early-top
 
 ci: ci-function-lane ci-function-top lane-place lane-check lane-check-fails ci-early-lane ci-early-top reset-x \
-  window-copies window-copies-fails
+  window-copies window-copies-fails metal-check-fails
 
 ci-function-lane:
 	signoff run signoff/deveron_lane.toml --only lock,design,bench,coverage,mutants -j 2 --out $(CI_OUT)/lane_function
@@ -220,6 +220,41 @@ window-copies-fails:
 	if scripts/window_copies.sh build/window_copies/damaged_top.sv; then \
 	  echo "window copies: passed with column 2's load inverted"; exit 1; fi
 	@echo "window copies: failed with column 2's load inverted, as it must"
+
+# METAL WIDTH AND SPACING
+# Stands in for what sign-off's drc leaves out (signoff/pending): it reads
+# some windows of a large die, and its deck's M1.S.1 to M3.S.1 drop every
+# gap that touches a wire's end. metal_check.py measures the minimum width
+# and spacing of M1 to M7 over the whole of each level's GDS. Both levels
+# run; the target fails if either has a marker.
+METAL_CHECK_OUT := build/metal_check
+.PHONY: metal-check metal-check-fails
+metal-check:
+	mkdir -p $(METAL_CHECK_OUT)
+	status=0; \
+	klayout -zz -r scripts/metal_check.py -rd gds=$(LANE_RESULTS)/6_final.gds \
+	  -rd out=$(METAL_CHECK_OUT)/deveron_lane.txt -rd threads=8 || status=1; \
+	klayout -zz -r scripts/metal_check.py -rd gds=$(TOP_RESULTS)/6_final.gds \
+	  -rd out=$(METAL_CHECK_OUT)/deveron_tr.txt -rd threads=8 || status=1; \
+	exit $$status
+
+# The check must pass on wires at the minima and fail on one fault per rule
+# of metal_check_cases.py, among them an M2 wire's end 12 nm from a jog,
+# which the kit's deck leaves out, with exactly those counts.
+metal-check-fails:
+	mkdir -p $(METAL_CHECK_OUT)/cases
+	klayout -zz -r scripts/metal_check_cases.py -rd good=$(METAL_CHECK_OUT)/cases/good.gds \
+	  -rd bad=$(METAL_CHECK_OUT)/cases/bad.gds
+	klayout -zz -r scripts/metal_check.py -rd gds=$(METAL_CHECK_OUT)/cases/good.gds \
+	  -rd out=$(METAL_CHECK_OUT)/cases/good.txt -rd threads=2
+	if klayout -zz -r scripts/metal_check.py -rd gds=$(METAL_CHECK_OUT)/cases/bad.gds \
+	    -rd out=$(METAL_CHECK_OUT)/cases/bad.txt -rd threads=2; then \
+	  echo "metal_check passed the faulty layout"; exit 1; fi
+	awk '/^M[1-7]\.[WS]\.1  [0-9]+ under/{print $$1, $$2}' $(METAL_CHECK_OUT)/cases/bad.txt > $(METAL_CHECK_OUT)/cases/bad.counts
+	printf '%s\n' "M1.W.1 0" "M1.S.1 1" "M2.W.1 1" "M2.S.1 1" "M3.W.1 0" "M3.S.1 1" "M4.W.1 0" \
+	  "M4.S.1 1" "M5.W.1 0" "M5.S.1 1" "M6.W.1 1" "M6.S.1 0" "M7.W.1 0" "M7.S.1 1" \
+	  | diff - $(METAL_CHECK_OUT)/cases/bad.counts
+	@echo "metal_check failed the faulty layout on each fault, as it must"
 
 # OWN SIMULATIONS
 .PHONY: reset-x scan-shift
@@ -296,7 +331,7 @@ signoff:
 	signoff run signoff/deveron_tr.toml -j 8 --out $(SIGNOFF_OUT)/deveron_tr --record || status=1; \
 	for target in lane-check lane-check-fails scan-shift reset-x \
 	    top-floorplan-check top-floorplan-check-fails top-scan-shift \
-	    flat-timing flat-timing-fails clock-pairs; do \
+	    flat-timing flat-timing-fails clock-pairs metal-check metal-check-fails; do \
 	  $(MAKE) $$target TOP_CHECK_ODB=$(TOP_RESULTS)/6_final.odb || status=1; \
 	done; \
 	exit $$status

@@ -1,0 +1,115 @@
+# klayout -zz -r scripts/metal_check.py -rd gds=FILE.gds -rd out=FILE.txt [-rd threads=N]
+#
+# Minimum width and spacing of every routing metal, M1 to M7, over the whole
+# of a GDS. Sign-off's drc runs the kit's KLayout deck on some windows of a
+# large die, and that deck's M1.S.1 to M3.S.1 leave out every gap that
+# touches an edge of 36 nm or less (a wire's end), so a gap under 18 nm
+# between a wire's end and another wire is in none of its rules. This check
+# measures those too, on every window.
+#
+# Rules, in the kit's terms (ASAP7 design rule manual, metal rules):
+#   M1..M3  W.1  width under 18 nm, Euclidean (as the deck measures it)
+#           S.1  spacing under 18 nm between any two edges, Euclidean, with
+#                no edge-length filter
+#   M4, M6  W.1  vertical width under 24 / 32 nm, S.1 vertical spacing under
+#                24 / 32 nm (projection, horizontal edges)
+#   M5, M7  W.1  horizontal width under 24 / 32 nm, S.1 horizontal spacing
+#                under 24 / 32 nm (projection, vertical edges)
+# Shapes of all cells and of the top are merged per layer first, so a wire
+# that overlaps a pin counts as one shape with it; for the same reason a
+# short between two nets is no marker here (lvs and the routing check count
+# shorts).
+#
+# The report lists each rule with its count of markers and up to 20 places
+# (marker centres in um), then "metal_check: N markers" and PASS or FAIL,
+# and after that every marker, one per line: rule, centre and box in um.
+# The script exits 1 on any marker or when it can't run.
+import sys
+
+import pya
+
+# name, GDS layer, minimum in nm, metric: "euclidean", or the angle of the
+# edges that the projection measures between (0 horizontal, 90 vertical)
+RULES = [
+    ("M1", 19, 18, "euclidean"),
+    ("M2", 20, 18, "euclidean"),
+    ("M3", 30, 18, "euclidean"),
+    ("M4", 40, 24, 0),
+    ("M5", 50, 24, 90),
+    ("M6", 60, 32, 0),
+    ("M7", 70, 32, 90),
+]
+PLACES = 20
+
+
+def stop(error):
+    print(f"[ERROR] metal_check: {error}")
+    sys.exit(1)
+
+
+def checked(pairs, metric):
+    if metric == "euclidean":
+        return pairs
+    return pairs.with_angle(metric, False)
+
+
+def main():
+    try:
+        path, report = gds, out  # noqa: F821 (set by klayout -rd)
+    except NameError:
+        stop("needs -rd gds=FILE -rd out=FILE")
+    layout = pya.Layout()
+    try:
+        layout.read(path)
+    except Exception as error:  # noqa: BLE001 (klayout raises RuntimeError subclasses)
+        stop(f"cannot read {path}: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        stop(f"{path} has {len(tops)} top cells")
+    top = tops[0]
+    store = pya.DeepShapeStore()
+    store.threads = int(globals().get("threads", "8"))
+    dbu = layout.dbu
+
+    lines = [f"metal_check of {path} (top cell {top.name}, whole die)"]
+    total = 0
+    drawn = 0
+    markers = []
+    for name, number, minimum, metric in RULES:
+        index = layout.find_layer(number, 0)
+        if index is None:
+            lines.append(f"{name}  no shapes")
+            continue
+        region = pya.Region(top.begin_shapes_rec(index), store)
+        drawn += region.count()
+        distance = round(minimum / 1000 / dbu)
+        if metric == "euclidean":
+            width = region.width_check(distance)
+            space = region.space_check(distance)
+        else:
+            projection = pya.Region.Projection
+            width = checked(region.width_check(distance, False, projection), metric)
+            space = checked(region.space_check(distance, False, projection), metric)
+        for rule, pairs in (("W.1", width), ("S.1", space)):
+            flat = pairs.dup()
+            flat.flatten()
+            count = flat.count()
+            total += count
+            boxes = sorted(pair.bbox().to_dtype(dbu) for pair in flat.each())
+            places = sorted((round(box.center().x, 3), round(box.center().y, 3)) for box in boxes)
+            markers += [f"{name}.{rule} {box.center().x:.3f} {box.center().y:.3f} "
+                        f"{box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}" for box in boxes]
+            shown = "; ".join(f"{x:.3f}, {y:.3f}" for x, y in places[:PLACES])
+            more = f" and {count - PLACES} more" if count > PLACES else ""
+            lines.append(f"{name}.{rule}  {count} under {minimum} nm" + (f": {shown}{more}" if count else ""))
+    if drawn == 0:
+        stop(f"{path} has no shapes on M1 to M7")
+    lines.append(f"metal_check: {total} markers")
+    lines.append("FAIL" if total else "PASS")
+    with open(report, "w") as handle:
+        handle.write("\n".join(lines + ["markers: rule, centre x y, box x1 y1 x2 y2 (um)"] + markers) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if total else 0)
+
+
+main()
