@@ -454,8 +454,10 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - SIGNOFF OPEN; overflow 295, 2,548 detailed-route violations after
        nine passes, hold met at SS, -7.6 ps at TT (1 endpoint) and
        -24.2 ps at FF (114), removal in shift -23.8 ps at FF, pulse width
-       and clock slew met, 684 slew pins, IR on VSS 1.69%, 54 lvs shorts
-       (``top-52.rst``)
+       and clock slew met, 684 slew pins, IR on VSS 1.69%, 54 lvs shorts;
+       207 metal width and spacing markers over the whole die, each on a
+       violation that the detailed route left (``make metal-check``, the
+       rebuild of 2026-12-26, ``top-52.rst``)
    * - top-52e
      - trial: top-52's routed database after the swaps, delay cells at the
        hold endpoints' pins (``eco_insert.tcl``, ``top-52.rst``); stopped
@@ -499,6 +501,7 @@ an empty build folder), ``top-50.rst`` (the tree and repair changes for
 top-49's misses, and trial top-50a), ``top-51.rst`` (the lane pins under
 the slew bound, and the gate copies past dummy loads), ``top-52.rst`` (the
 macro clocks from the write registers' gates, the guard of the hold
-sessions, and the routed top and its sign-off run, of this round),
+sessions, the routed top and its sign-off run, of this round, and its
+metal width and spacing over the whole die),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).

@@ -292,3 +292,65 @@ Against the targets of top-44's figures, hold at TT (-7.6 ps), removal in
 shift, the count of hold misses at FF (114 against 28), skew within
 ``clk`` and flat hold at FF remain missed, and setup is worse than
 top-49's.
+
+Metal width and spacing over the whole die
+------------------------------------------
+
+Sign-off's drc runs the kit's KLayout deck on some 10 um windows of the
+die: 212 of top-52's 1,056. The deck's M1.S.1, M2.S.1 and M3.S.1 drop
+every gap whose marker touches an edge of 36 nm or less, and its other
+spacing rules for those layers drop every gap that touches a longer edge,
+so a gap under 18 nm that touches a wire's end is in none of them: two
+parallel wires' gap touches their ends at its corners. ``make metal-check``
+(``scripts/metal_check.py``) measures the minimum width and spacing of M1
+to M7 over the whole of each level's GDS, at any edge length.
+
+It ran on the layout of ``make signoff`` from an empty build folder on
+the files of c73f8fd (2026-12-26, a new machine). That rebuild gave
+top-52's figures (its detailed route took 88 minutes at twelve threads on
+this machine): overflow 295, 2,548 detailed-route violations, sign-off
+SIGNOFF OPEN with the same open checks, and ``signoff.csv`` unchanged by
+its ``--record``. The lane's GDS passes (no marker). The top's has 207
+markers (``top-52_metal_check.txt``):
+
+==========  =======  =======
+layer       width    spacing
+==========  =======  =======
+M1          0        1
+M2          4        43
+M3          2        93
+M4          0        8
+M5          0        29
+M6          0        27
+M7          0        0
+==========  =======  =======
+
+Of the rules that this check measures, sign-off's windows show M3.W.1
+(the same two markers) and M4.S.1 to M6.S.1 (12, 24 and 20 marker edges,
+two to a gap), and none of M1.S.1, M2.S.1, M2.W.1 or M3.S.1; its other
+176 markers lie in rules that this check does not measure (bends, M4 to
+M6 spacing at the wires' tips and along them, vias). By place:
+
+* 104 in the spine's south end and the strip under row S (y under
+  40 um, x 104.8 to 270.7 um), with the single M1 marker (174.98,
+  17.75 um);
+* 60 at the east edge by the ``sym_data_o`` pins (x over 311 um);
+* 34 by column 1's lanes in rows S and A, lanes 0 and 3: 24 in the
+  channel between them at its east end (x 186.5 to 188.4 um, y 116.1 to
+  128.2 um), and 10 just inside the lanes' edges (x 187.85 um, and
+  124.34 um at lane 3's west edge), among them all four M2.W.1 markers:
+  there the detailed route took nets over the lanes on M7 and dropped
+  their via stacks 0.2 um inside the lane's obstruction, which covers M1
+  to M6. One
+  is ``bcast[645]``: M7 at x 186.128 um down to y 97.744 um, M6 east to
+  187.836 um, then vias down to M2 at 187.836 to 187.857 um, against the
+  lane's east edge at 188.064 um. Along column 1's east edge in rows S
+  and A the global route left most of its overflow (above);
+* 9 in the north strip (y over 300 um).
+
+Every one of the 207 lies on a violation that the detailed router itself
+reported and left on the same layer, within 50 nm (its report of the
+2,548). So they are part of the unconverged detailed route, and are
+fixed only when the route converges at those places. Shorts between two
+nets merge into one shape and are no markers here; the routing check
+(818 shorts) and lvs (54) count them.
