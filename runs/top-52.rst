@@ -310,8 +310,12 @@ the files of c73f8fd (2026-12-26, a new machine). That rebuild gave
 top-52's figures (its detailed route took 88 minutes at twelve threads on
 this machine): overflow 295, 2,548 detailed-route violations, sign-off
 SIGNOFF OPEN with the same open checks, and ``signoff.csv`` unchanged by
-its ``--record``. The lane's GDS passes (no marker). The top's has 207
-markers (``top-52_metal_check.txt``):
+its ``--record``; the own checks that ``make signoff`` ran after it gave
+the same results, and ``doc/clock_pairs.rst`` came out unchanged. That
+``make signoff`` had started before ``make metal-check`` was written, so
+the check ran by hand after it, with ``make metal-check`` and its fail
+test. The lane's GDS passes (no marker). The top's has 207 markers
+(``top-52_metal_check.txt``):
 
 ==========  =======  =======
 layer       width    spacing
@@ -329,7 +333,11 @@ Of the rules that this check measures, sign-off's windows show M3.W.1
 (the same two markers) and M4.S.1 to M6.S.1 (12, 24 and 20 marker edges,
 two to a gap), and none of M1.S.1, M2.S.1, M2.W.1 or M3.S.1; its other
 176 markers lie in rules that this check does not measure (bends, M4 to
-M6 spacing at the wires' tips and along them, vias). By place:
+M6 spacing at the wires' tips and along them, vias). A run of the drc
+check alone with ``--seed 1`` (other windows, 212 again) read the window
+of the M1 marker at 174.98, 17.75 um (it lists stock markers within
+0.5 um of it) and gave no M1 marker there; it showed two of the four
+M2.W.1 markers, at 187.85, 134.73 um. By place:
 
 * 104 in the spine's south end and the strip under row S (y under
   40 um, x 104.8 to 270.7 um), with the single M1 marker (174.98,
