@@ -1,35 +1,13 @@
 # klayout -zz -r scripts/metal_check.py -rd gds=FILE.gds -rd out=FILE.txt [-rd threads=N]
-#
-# Minimum width and spacing of every routing metal, M1 to M7, over the whole
-# of a GDS. Sign-off's drc runs the kit's KLayout deck on some windows of a
-# large die, and that deck's M1.S.1 to M3.S.1 leave out every gap that
-# touches an edge of 36 nm or less (a wire's end), so a gap under 18 nm
-# between a wire's end and another wire is in none of its rules. This check
-# measures those too, on every window.
-#
-# Rules, in the kit's terms (ASAP7 design rule manual, metal rules):
-#   M1..M3  W.1  width under 18 nm, Euclidean (as the deck measures it)
-#           S.1  spacing under 18 nm between any two edges, Euclidean, with
-#                no edge-length filter
-#   M4, M6  W.1  vertical width under 24 / 32 nm, S.1 vertical spacing under
-#                24 / 32 nm (projection, horizontal edges)
-#   M5, M7  W.1  horizontal width under 24 / 32 nm, S.1 horizontal spacing
-#                under 24 / 32 nm (projection, vertical edges)
-# Shapes of all cells and of the top are merged per layer first, so a wire
-# that overlaps a pin counts as one shape with it; for the same reason a
-# short between two nets is no marker here (lvs and the routing check count
-# shorts).
-#
-# The report lists each rule with its count of markers and up to 20 places
-# (marker centres in um), then "metal_check: N markers" and PASS or FAIL,
-# and after that every marker, one per line: rule, centre and box in um.
-# The script exits 1 on any marker or when it can't run.
 import sys
 
 import pya
 
-# name, GDS layer, minimum in nm, metric: "euclidean", or the angle of the
-# edges that the projection measures between (0 horizontal, 90 vertical)
+# RULES
+# The kit's W.1 and S.1 minima. M1 to M3 are measured at any edge length,
+# because the kit's deck drops every M1 to M3 gap that touches a wire's end.
+# M4 to M7 are measured across the wires' direction, by projection between
+# edges of the given angle (0 horizontal, 90 vertical).
 RULES = [
     ("M1", 19, 18, "euclidean"),
     ("M2", 20, 18, "euclidean"),
@@ -80,6 +58,8 @@ def main():
         if index is None:
             lines.append(f"{name}  no shapes")
             continue
+        # Shapes merge per layer, so a short between two nets is no marker
+        # here; the routing and lvs checks count shorts.
         region = pya.Region(top.begin_shapes_rec(index), store)
         drawn += region.count()
         distance = round(minimum / 1000 / dbu)

@@ -1,14 +1,4 @@
 # klayout -zz -r scripts/metal_check_cases.py -rd good=FILE.gds -rd bad=FILE.gds
-#
-# Writes two small layouts for the fail test of metal_check.py. The good one
-# holds, on each metal, wires at exactly the minimum width and spacing, and a
-# wire's end at the minimum from another wire's side. The bad one holds one
-# fault per rule below, each far from the others, among the good shapes;
-# the M2 wire's end 12 nm from a jog's side is a gap that the kit's deck
-# leaves out, since one of its edges is 18 nm long. The fail test expects
-# exactly these counts:
-#   M1.S.1 1, M2.S.1 1, M2.W.1 1, M3.S.1 1, M4.S.1 1, M5.S.1 1, M6.W.1 1,
-#   M7.S.1 1, and none in any other rule.
 import pya
 
 LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
@@ -49,11 +39,14 @@ def write(path, faults):
     layout = pya.Layout()
     layout.dbu = 0.001
     cell = layout.create_cell("metal_check_case")
+    # Wires at the minima on every layer
     for row, name in enumerate(LAYERS):
         minimum, _ = MINIMA[name]
         y = row * 2000
         pair(cell, layout, name, 0, y, minimum, minimum)
         tip_to_side(cell, layout, name, 1000, y + 200, minimum)
+    # One fault per rule, far from the rest. The M2 wire's end 12 nm from a
+    # jog is a gap that the kit's deck leaves out.
     if faults:
         pair(cell, layout, "M1", 4000, 0, 18, 16)
         tip_to_side(cell, layout, "M2", 4000, 2200, 12)
