@@ -362,3 +362,20 @@ reported and left on the same layer, within 50 nm (its report of the
 fixed only when the route converges at those places. Shorts between two
 nets merge into one shape and are no markers here; the routing check
 (818 shorts) and lvs (54) count them.
+
+Two probes of the routed database (its DEF and the router's report) read
+what sets the largest groups:
+
+* At the east edge the grid joins the M2 rails straight to the M7 straps,
+  so under every strap each rail has a via stack with 522 by 54 nm of fill
+  on M5 and M6. The last VDD strap (x 311.276 to 311.820 um) stands 54 nm
+  west of the ``sym_data_o`` pins on M6. Each pin's wire rises through M5
+  and M6 under that strap between two stacks, and the router reports
+  Metal Spacing to them. ``sym_data_o[95]``'s pin stands at y 11.984 um,
+  61 nm from the fill of the rail at 11.880 um. Moving the M7 straps so
+  that none stands within about a micron of the east edge, or keeping the
+  pins on M6 tracks clear of the rails, was not tried.
+* In the spine's south end (x 165 to 185 um, y 15 to 25 um) about 1,120
+  cells stand in 150 um2, largely ``u_bcast1`` and buffers, and most of
+  the router's violations there are shorts between signal nets on M2 and
+  M3 (733 of 1,009 within x 150 to 205 um, y under 40 um).
