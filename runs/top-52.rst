@@ -375,7 +375,9 @@ what sets the largest groups:
   61 nm from the fill of the rail at 11.880 um. Moving the M7 straps so
   that none stands within about a micron of the east edge, or keeping the
   pins on M6 tracks clear of the rails, was not tried.
-* In the spine's south end (x 165 to 185 um, y 15 to 25 um) about 1,120
-  cells stand in 150 um2, largely ``u_bcast1`` and buffers, and most of
-  the router's violations there are shorts between signal nets on M2 and
-  M3 (733 of 1,009 within x 150 to 205 um, y under 40 um).
+* In the spine's south end (x 150 to 205 um, y under 40 um) the router
+  left 1,009 violations, 450 of them shorts: 228 on M3 between signal
+  nets and VDD or VSS, at the same rail stacks under the M7 straps, and
+  185 between signal nets on M2 and M3. About 1,120 cells stand in the
+  150 um2 at x 165 to 185 um, y 15 to 25 um, largely ``u_bcast1`` and
+  buffers.
