@@ -372,7 +372,10 @@ what sets the largest groups:
   west of the ``sym_data_o`` pins on M6. Each pin's wire rises through M5
   and M6 under that strap between two stacks, and the router reports
   Metal Spacing to them. ``sym_data_o[95]``'s pin stands at y 11.984 um,
-  61 nm from the fill of the rail at 11.880 um. Moving the M7 straps so
+  61 nm from the fill of the rail at 11.880 um. Of the 256 pins on the
+  east edge, the 72 that the router's report names all stand within
+  104 nm of a rail's centre line (97 pins do), and none of the 159 pins
+  108 nm or more from a rail has a violation. Moving the M7 straps so
   that none stands within about a micron of the east edge, or keeping the
   pins on M6 tracks clear of the rails, was not tried.
 * In the spine's south end (x 150 to 205 um, y under 40 um) the router
