@@ -25,12 +25,6 @@ def stop(error):
     sys.exit(1)
 
 
-def checked(pairs, metric):
-    if metric == "euclidean":
-        return pairs
-    return pairs.with_angle(metric, False)
-
-
 def main():
     try:
         path, report = gds, out  # noqa: F821 (set by klayout -rd)
@@ -68,8 +62,8 @@ def main():
             space = region.space_check(distance)
         else:
             projection = pya.Region.Projection
-            width = checked(region.width_check(distance, False, projection), metric)
-            space = checked(region.space_check(distance, False, projection), metric)
+            width = region.width_check(distance, False, projection).with_angle(metric, False)
+            space = region.space_check(distance, False, projection).with_angle(metric, False)
         for rule, pairs in (("W.1", width), ("S.1", space)):
             flat = pairs.dup()
             flat.flatten()
