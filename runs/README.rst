@@ -456,8 +456,8 @@ top-13 to top-16 built its clock tree on top-11's placement:
        -24.2 ps at FF (114), removal in shift -23.8 ps at FF, pulse width
        and clock slew met, 684 slew pins, IR on VSS 1.69%, 54 lvs shorts;
        207 metal width and spacing markers over the whole die, each on a
-       violation that the detailed route left (``make metal-check``, the
-       rebuild of 2026-12-26, ``top-52.rst``)
+       violation that the detailed route left (``make metal-check`` of
+       34e42dc on the rebuild from c73f8fd's files, ``top-52.rst``)
    * - top-52e
      - trial: top-52's routed database after the swaps, delay cells at the
        hold endpoints' pins (``eco_insert.tcl``, ``top-52.rst``); stopped
