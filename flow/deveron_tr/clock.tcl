@@ -406,27 +406,60 @@ dict for {clock pins} [::clock_arrival::latencies] {
     dict lappend leaves [[$iterm getNet] getName] [list $pin $time]
   }
 }
+# A port register's leaf net also carries other registers, and the clock
+# unit's registers keep the early leaves step off it: on run top-52 the leaf
+# of u_smp.valid and five u_hist.newer port registers stood about 145 ps
+# before the port registers' mean, and u_phase.sym_idx[13] on the same leaf
+# set the worst setup path at SS (-58.6 ps) and u_hist.newer[55] the port
+# skew (145.4 ps). On such a leaf the other registers get a chain of their
+# own up to the 90th percentile, and then the port registers one up to the
+# clk mean.
 set clk_times [lsort -real $clk_times]
+set clk_mean [slow_mean $clk_times]
 set target [lindex $clk_times [expr { int(0.9 * [llength $clk_times]) }]]
 set padded 0
 set added 0
-dict for {name sinks} $leaves {
-  if { [dict exists $port_leaves $name] } {
-    continue
+set port_added 0
+proc pad_pins { pins times aim cell name } {
+  if { [llength $pins] == 0 } {
+    return 0
   }
-  set pins [lmap sink $sinks {lindex $sink 0}]
-  set count [expr { int(($target - [slow_mean [lmap sink $sinks {lindex $sink 1}]]) / $step) }]
-  if { $count < 1 } {
-    continue
-  }
+  set count [expr { int(($aim - [slow_mean $times]) / $::step) }]
   for { set k 0 } { $k < $count } { incr k } {
-    insert_buffer -buffer_cell $::delay_cell -load_pins $pins -buffer_name clock_level -net_name clock_level_net
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name ${name}_net
   }
-  incr padded
-  incr added $count
+  return [expr { max($count, 0) }]
 }
-utl::info FLW 925 [format "%d leaf nets got %d delay buffers, aimed at the clk registers' 90th percentile of %.1f ps; %d leaf nets of %d port registers left as they stand" \
-  $padded $added $target [dict size $port_leaves] [dict size $port_registers]]
+set ::step $step
+dict for {name sinks} $leaves {
+  if { ![dict exists $port_leaves $name] } {
+    set count [pad_pins [lmap sink $sinks {lindex $sink 0}] [lmap sink $sinks {lindex $sink 1}] \
+      $target $::delay_cell clock_level]
+    if { $count > 0 } {
+      incr padded
+      incr added $count
+    }
+    continue
+  }
+  set port_pins {}
+  set port_times {}
+  set other_pins {}
+  set other_times {}
+  foreach sink $sinks {
+    lassign $sink pin time
+    if { [dict exists $port_registers [[[sta::sta_to_db_pin $pin] getInst] getName]] } {
+      lappend port_pins $pin
+      lappend port_times $time
+    } else {
+      lappend other_pins $pin
+      lappend other_times $time
+    }
+  }
+  incr added [pad_pins $other_pins $other_times $target $::delay_cell clock_level]
+  incr port_added [pad_pins $port_pins $port_times $clk_mean $::delay_cell clock_port]
+}
+utl::info FLW 925 [format "%d leaf nets got %d delay buffers, aimed at the clk registers' 90th percentile of %.1f ps; %d leaf nets of %d port registers got %d, aimed at the clk mean of %.1f ps" \
+  $padded $added $target [dict size $port_leaves] [dict size $port_registers] $port_added $clk_mean]
 estimate_parasitics -placement
 
 # REGISTERS BY BRANCH
@@ -573,13 +606,26 @@ foreach entry $::macro_clock_pins {
   utl::info FLW 911 [format "%s clock from %s, above its write registers' net %s %.1f um away, aimed at %.1f ps" \
     $name [$tap getName] [$best getName] [expr { double($distance) / $dbu }] $target]
 }
-# A buffer of its own drives each pin from the nearest rows.
+# A buffer of its own drives each pin. It stands beside the tap's driver, so
+# that the tap's net, which clocks registers too, takes only its input pin:
+# standing by the macro, as on run top-52, it hung up to 89 um of wire on
+# that net, and u_coef2's two buffers on the net of its word registers'
+# load-enable gate made those registers the latest of clk (skew within clk
+# 411.3 ps in the flat timing).
+proc driver_place { net } {
+  set driver [driver_of $net]
+  if { $driver == "" } {
+    utl::error FLW 1001 "the clock net [$net getName] has no driving cell"
+  }
+  set box [$driver getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
 estimate_parasitics -placement
 foreach entry $::macro_clock_pins {
   lassign $entry name -
-  set box [[[$block findInst $name] findITerm clk] getBBox]
+  lassign [driver_place [[[$block findInst $name] findITerm clk] getNet]] x y
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $name/clk] \
-    -location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
     -buffer_name macro_clock -net_name macro_clock_net
 }
 detailed_placement
@@ -587,9 +633,10 @@ detailed_placement
 # The aim above is taken at the tap's driver, and the wire to the macro's
 # pin comes on top of it: lane A0's macros, 80 um from the nearest rows, were
 # still up to 131 ps late at FF (trial top-36a). While a macro's pin arrives
-# more than 10 ps after its aim, its buffer moves one net up the tree. A net
-# further up can stand further away, so a move that left the pin later is
-# taken back, and that macro stays. On top-36a's placement (trial top-37a)
+# more than 10 ps after its aim, its buffer's input moves one net up the
+# tree, and the buffer stays where it stands. A net further up can stand
+# further away, so a move that left the pin later is taken back, and that
+# macro stays. On top-36a's placement (trial top-37a)
 # the hold misses at FF after the tree fell from 1,847 to 673, and the hold
 # buffers at FF from 3,176 to 1,086.
 # The timing update comes before the arrivals are read.
@@ -633,6 +680,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
     break
   }
 }
+detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 dict for {name target} $macro_targets {

@@ -129,7 +129,7 @@ if { $step eq "setup" } {
   }
 }
 
-# RING RESET IN SHIFT
+# RESETS IN SHIFT
 # In the shift mode ring_rst_n reaches the ring synchronizer's reset pins
 # with no delay outside against the clk mean, and that synchronizer's clock
 # comes through the ring clock mux's tree, whose copies at the hub and in
@@ -140,19 +140,22 @@ if { $step eq "setup" } {
 # synchronizer bring removal there to GRT_REPAIR_RESET_MARGIN ps at FF
 # (run top-50: met at sign-off). ring_rst_n's functional bound counts from
 # the ring clock's mean, and held there with the delay cells (run top-50).
-# rst_n takes none: its bound counts from the clk mean, and one delay cell
-# took it to -152.6 ps at SS (run top-50).
-if { $step eq "hold" && $mode eq "shift" } {
-  set reset_margin $::env(GRT_REPAIR_RESET_MARGIN)
-  set reset_buffers 0
-  set sync_pins [get_pins -quiet {u_clk.u_ring_rst_sync.*/RESETN}]
+# rst_n's bound counts from the clk mean, and its window is narrow: run
+# top-52 missed removal at its synchronizer by 23.8 ps at FF with recovery at
+# SS 87.9 ps over, and one HB4xp67 delay cell had taken recovery to
+# -152.6 ps at SS (run top-50). It takes BUFx2 cells, one at a time, until
+# removal at FF is GRT_REPAIR_RST_MARGIN ps over; each costs about twice its
+# FF delay at SS.
+proc reset_delay { port sync_pattern margin cell } {
+  set sync_pins [get_pins -quiet $sync_pattern]
   if { [llength $sync_pins] != 2 } {
-    utl::error FLW 990 "the ring synchronizer has [llength $sync_pins] reset pins, expected 2"
+    utl::error FLW 990 "the synchronizer behind $port has [llength $sync_pins] reset pins, expected 2"
   }
+  set buffers 0
   for { set round 0 } { $round < 8 } { incr round } {
     set short [dict create]
-    foreach path [find_timing_paths -from [get_ports ring_rst_n] -to $sync_pins -path_delay min \
-                    -slack_max $reset_margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -from [get_ports $port] -to $sync_pins -path_delay min \
+                    -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
       set iterm [sta::sta_to_db_pin [$path pin]]
       dict lappend short [[$iterm getNet] getName] [$path pin]
     }
@@ -160,17 +163,21 @@ if { $step eq "hold" && $mode eq "shift" } {
       break
     }
     dict for {net pins} $short {
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pins \
+      insert_buffer -buffer_cell $cell -load_pins $pins \
         -buffer_name reset_delay -net_name reset_delay_net
-      incr reset_buffers
+      incr buffers
     }
   }
-  set worst [lindex [find_timing_paths -from [get_ports ring_rst_n] -path_delay min -to $sync_pins] 0]
+  set worst [lindex [find_timing_paths -from [get_ports $port] -path_delay min -to $sync_pins] 0]
   if { $worst == "" } {
-    utl::error FLW 991 "no path from ring_rst_n to the ring synchronizer's reset pins"
+    utl::error FLW 991 "no path from $port to its synchronizer's reset pins"
   }
-  utl::info FLW 988 [format "ring_rst_n: %d delay cells, removal at its synchronizer %.1f ps, aimed at %.1f ps" \
-    $reset_buffers [sta::time_sta_ui [$worst slack]] $reset_margin]
+  utl::info FLW 988 [format "%s: %d delay cells, removal at its synchronizer %.1f ps, aimed at %.1f ps" \
+    $port $buffers [sta::time_sta_ui [$worst slack]] $margin]
+}
+if { $step eq "hold" && $mode eq "shift" } {
+  reset_delay ring_rst_n {u_clk.u_ring_rst_sync.*/RESETN} $::env(GRT_REPAIR_RESET_MARGIN) HB4xp67_ASAP7_75t_R
+  reset_delay rst_n {u_clk.u_rst_sync.*/RESETN} $::env(GRT_REPAIR_RST_MARGIN) BUFx2_ASAP7_75t_R
 }
 
 if { [llength $guarded] > 0 } {

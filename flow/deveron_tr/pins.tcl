@@ -11,10 +11,26 @@ proc bus { name width } {
   return $bits
 }
 
+# The centre lines of the VDD rails of the rows that reach x. A row in R0
+# has its VDD rail on top, a row in MX at its foot.
+proc vdd_rails { x } {
+  upvar block block
+  set rails [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box xMin] > $x || [$box xMax] < $x } {
+      continue
+    }
+    dict set rails [expr { [$row getOrient] == "R0" ? [$box yMax] : [$box yMin] }] 1
+  }
+  return [dict keys $rails]
+}
+
 # Spread the pins evenly between lo and hi along one edge, alternating over the
 # layers, each pin on a track of its layer. Edge is the side of the logic that
-# the pins face: west (the notch's east edge), east, north or south.
-proc place_edge { pins layers edge at lo hi } {
+# the pins face: west (the notch's east edge), east, north or south. Tracks
+# within clear of a line in avoid are not used.
+proc place_edge { pins layers edge at lo hi {avoid {}} {clear 0} } {
   upvar dbu dbu block block pin_depth pin_depth
   set tech [[ord::get_db] getTech]
   set count [llength $layers]
@@ -23,7 +39,17 @@ proc place_edge { pins layers edge at lo hi } {
     set grid [$block findTrackGrid $layer]
     set tracks {}
     foreach t [expr { $edge in {west east} ? [$grid getGridY] : [$grid getGridX] }] {
-      if { $t >= $lo && $t <= $hi } {
+      if { $t < $lo || $t > $hi } {
+        continue
+      }
+      set near 0
+      foreach line $avoid {
+        if { abs($t - $line) < $clear } {
+          set near 1
+          break
+        }
+      }
+      if { !$near } {
         lappend tracks $t
       }
     }
@@ -65,9 +91,17 @@ set hub_pins [concat [bus smp_data_i 64] smp_valid_i \
 place_edge $hub_pins {M4 M6} west $notch_w $edge_margin [expr { $spine - $edge_margin }]
 
 # SYMBOL PORT
-# East edge beside the compactor at the east end of the spine.
+# East edge beside the compactor at the east end of the spine. Under each M7
+# strap a via stack sits on every rail of its net, with fill on M3 to M6
+# (pdn.tcl), and the pins' wires run west under the last VDD strap, 2.5 um
+# from the edge. The pins keep 120 nm from the VDD rails' centre lines, so
+# that a straight wire passes between those stacks: on run top-52, whose
+# pins were spread over every track with that strap 54 nm from them, each
+# of the 72 pins that the detailed route left with a violation stood within
+# 104 nm of one, and none of the 159 pins at 108 nm or more had one.
 set sym_pins [concat [bus sym_data_o 256] [bus sym_count_o 5]]
-place_edge $sym_pins {M4 M6} east $die_w $edge_margin [expr { $spine - $edge_margin }]
+place_edge $sym_pins {M4 M6} east $die_w $edge_margin [expr { $spine - $edge_margin }] \
+  [vdd_rails [expr { $die_w - 1 }]] [expr { round(0.12 * $dbu) }]
 
 # FRAMER AND RING
 # North edge over the column boundary nearest the hub, so that the detector's

@@ -99,7 +99,7 @@ top-grt-repair:
 	    name=5_1_$${n}_grt_$${step}_$${mode}_$${corner}; \
 	    GRT_REPAIR_STEP=$$step GRT_REPAIR_MODE=$$mode GRT_REPAIR_IN=$$in GRT_REPAIR_OUT=$(TOP_RESULTS)/$$name.odb \
 	      GRT_REPAIR_GUARD=$(TOP_GRT_GUARD) GRT_REPAIR_GUARD_FILE=$(TOP_RESULTS)/5_1_grt_setup_critical.txt \
-	      GRT_REPAIR_HOLD_MARGIN=5 GRT_REPAIR_RESET_MARGIN=80 GRT_REPAIR_CROSSING_MARGIN=25 \
+	      GRT_REPAIR_HOLD_MARGIN=5 GRT_REPAIR_RESET_MARGIN=80 GRT_REPAIR_RST_MARGIN=8 GRT_REPAIR_CROSSING_MARGIN=25 \
 	      $(TOP_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/deveron_tr/grt_repair.tcl \
 	      RUN_LOG_NAME_STEM=$$name; \
 	    in=$(TOP_RESULTS)/$$name.odb; \
