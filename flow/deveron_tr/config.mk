@@ -197,13 +197,15 @@ export SKIP_ANTENNA_REPAIR = 1
 # and column 1's west macros cleared), in 41 minutes at five threads
 # against 22.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The detailed router stops after its tenth pass, to bound the top's route
-# time (seven passes up to run top-34, which took 73 minutes at twelve
-# threads and ended at 7,612 violations, still falling). On top-19 the
-# first pass took 20 minutes and left 73,954 violations; top-22's two
+# The detailed router stops after its thirteenth pass, to bound the top's
+# route time. Run top-52's ten passes took 86 minutes at twelve threads, and
+# its last five each took 5 to 9 minutes and took 7 to 19% off the
+# violations (3,813, 3,380, 2,970, 2,754, 2,548). Seven passes up to run
+# top-34 took 73 minutes and ended at 7,612 violations, still falling. On
+# top-19 the first pass took 20 minutes and left 73,954 violations; top-22's two
 # passes left 279,189 on a global route with 50,830 overflow.
 # On the trial top-27 (7,044 overflow, twelve threads) the first three passes
 # took 25, 26 and 14 minutes and left 52,221, 25,025 and 20,962. Later passes
 # repair only the areas that still fail. What is left stands in the
 # sign-off's routing check.
-export DETAILED_ROUTE_END_ITERATION = 9
+export DETAILED_ROUTE_END_ITERATION = 12

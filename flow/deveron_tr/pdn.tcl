@@ -9,29 +9,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 in the top's rows, straps on M7 to M9 over the whole block.
 # The chip grid feeds the M9 straps.
 #
-# The M7 straps keep out of column 1's gaps between lane and macro. There the
-# top's vertical wires pass the row on M3, M5 and M7 in 3 um, beside the
-# macros' pin stacks; at a pitch of 10.272 um and an offset of 2.3 um (run
-# top-52) a VDD strap stood in column 1's east gap and took about ten of its
-# M7 tracks, and 260 of the global route's 295 overflow were steps on M6
-# into lanes S1 and A1 just inside their edges, 184 at the east edge and 76
-# at the west. The detailed route followed them into the lanes' obstruction.
-# At 10.152 um and 3.76 um both of column 1's gaps are clear; column 0's
-# east gap and column 2's west gap still hold straps, as in top-52, where
-# the route overflowed little. The eleventh pair
-# stands just inside the notch's east edge (104.33 um), where the spine's
-# and the lower channel's rails end: VSS at 105.01 to 105.55 um, 0.38 um
-# clear of the sample port's pins, which reach 0.3 um into the die from
-# that edge on M4 and M6, and VDD at 106.10 to 106.64 um. At a pitch of
-# 10.8 um the nearest VDD strap had stood 6.5 um from the rails' ends, and
-# two clock buffers there read 3.67% of static drop in run top-28's
-# sign-off, against 2.5%; with the VSS strap's stacks on the pins (run
-# top-51), every fourth VSS rail there lost its stack. The last pair stands
-# 2.5 um from the die's east edge, the first 3.4 um from its west edge.
+# The M7 straps keep out of the 3 um gaps between lanes and macros. There the
+# top's vertical wires pass a row on M3, M5 and M7 beside the macros' pin
+# stacks, and where the gaps' tracks run out the global route steps on M6
+# into the lanes, whose obstruction the detailed route then breaks. At a
+# pitch of 10.272 um and an offset of 2.3 um (run top-52) straps stood in
+# three gaps, a VDD strap in column 1's east gap among them, and 260 of the
+# route's 295 overflow were such steps into lanes S1 and A1; at 10.152 um
+# and 3.76 um column 2's west gap held a pair, the straps stood just inside
+# column 1's lanes, and the steps went deeper (trial top-53a, 405). At a
+# tenth of the column pitch (10.44 um) the straps stand alike in every
+# column, and at an offset of 4.17 um each stands at least 0.75 um from
+# every gap. The pair nearest the notch's east edge (104.33 um), where the
+# spine's and the lower channel's rails end, then stands 4.0 um (VSS) and
+# 5.1 um (VDD) inside it: a rail's end fed from one side at 5.1 um drops
+# about as much as a rail midway between two straps 10.44 um apart. At a
+# pitch of 10.8 um the nearest VDD strap had stood 6.5 um from those ends,
+# and two clock buffers there read 3.67% of static drop in run top-28's
+# sign-off, against 2.5%. The last pair stands 3.9 um from the die's east
+# edge, the first 3.9 um from its west edge.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.152 -offset 3.76
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.44 -offset 4.17
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 

@@ -93,7 +93,7 @@ place_edge $hub_pins {M4 M6} west $notch_w $edge_margin [expr { $spine - $edge_m
 # SYMBOL PORT
 # East edge beside the compactor at the east end of the spine. Under each M7
 # strap a via stack sits on every rail of its net, with fill on M3 to M6
-# (pdn.tcl), and the pins' wires run west under the last VDD strap, 2.5 um
+# (pdn.tcl), and the pins' wires run west under the last VDD strap, 3.9 um
 # from the edge. The pins keep 120 nm from the VDD rails' centre lines, so
 # that a straight wire passes between those stacks: on run top-52, whose
 # pins were spread over every track with that strap 54 nm from them, each
