@@ -466,6 +466,33 @@ top-13 to top-16 built its clock tree on top-11's placement:
      - 274 cells on 233 endpoints; the route of the changed nets stopped
        twice on a pin without access (DRT-1231), 10,151 violations after
        the first pass of the third route, stopped (``top-52.rst``)
+   * - top-53
+     - the flow of 3490490 (M7 straps out of the gaps, narrow rail stacks,
+       east pins off the VDD rails, port leaves to the clk mean, macro
+       clock buffers beside their taps' drivers), make signoff's steps
+     - -37.7 after the tree's repair, -107.8 at the global route after the
+       sessions, -136.4 at sign-off
+     - 172 at sign-off
+     - SIGNOFF OPEN; overflow 234, 2,311 detailed-route violations after
+       thirteen passes, hold met at SS and TT, -12.6 ps at FF (70
+       endpoints), removal met, recovery at SS -63.8 ps (ring_rst_n),
+       pulse width and clock slew met, 661 slew pins, IR on VSS 1.52%, 68
+       lvs shorts, 148 drc markers; 164 metal width and spacing markers
+       over the whole die (``top-53.rst``, ``top-53_metal_check.txt``)
+   * - top-53a
+     - trial: the flow of 639ef77 to the global route (M7 straps at
+       10.152 um, 3.76 um; ``top-53.rst``)
+     - -37.7 after the tree's repair
+     -
+     - overflow 405 (top-52: 295), 232 of it at column 1's east edge;
+       stopped
+   * - top-53p
+     - trial: top-53a's placement of the whole die, the regions placed at
+       a target density of 0.50 (``top-53.rst``)
+     -
+     -
+     - regions' wire length +1.4%; the band under row S as full; not
+       taken
 
 Records: ``lane-1.rst`` (the first cell count), ``lane-3.rst`` (flavours,
 scan enable budget, supplies and pins), ``lane-5.rst`` (timing at global
@@ -501,7 +528,10 @@ an empty build folder), ``top-50.rst`` (the tree and repair changes for
 top-49's misses, and trial top-50a), ``top-51.rst`` (the lane pins under
 the slew bound, and the gate copies past dummy loads), ``top-52.rst`` (the
 macro clocks from the write registers' gates, the guard of the hold
-sessions, the routed top and its sign-off run, of this round, and its
-metal width and spacing over the whole die),
+sessions, the routed top and its sign-off run, of an earlier round, and its
+metal width and spacing over the whole die), ``top-53.rst`` (the M7
+straps out of the gaps, the narrow rail stacks, the east pins off the
+rails, the port leaves and macro clock buffers, and the routed top and its
+sign-off run, of this round),
 ``detector_bias.rst`` (the detector's bias sweep) and ``own-sims.rst`` (the
 four-state reset and scan shift simulations).
