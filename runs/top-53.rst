@@ -86,9 +86,9 @@ Global route
 ------------
 
 Overflow 234, 189 of it on M6 (top-52: 295 and 238; trial top-53a: 405),
-194 in cells of no capacity just inside the lanes' edges: 144 along the
-east edge of column 1's lanes in rows S and A and 61 along their west edge
-(``top-53_congestion.png``). 328 guides on M1 to M6 lie wholly inside a
+144 along the east edge of column 1's lanes in rows S and A and 61 along
+their west edge, 194 of all of it in cells of no capacity just inside a
+lane's edge (``top-53_congestion.png``). 328 guides on M1 to M6 lie wholly inside a
 lane (top-52: 342), 186 in lane A1 and 86 in lane S1, on 126 nets: 31
 nets to macro data pins whose drivers stand in the channels under a lane
 (``u_coef3``'s write data drivers at x 124 to 127 um, under lane A1's west
